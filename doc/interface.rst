@@ -41,7 +41,10 @@ port                   dir    width  clock       meaning
 Both links are valid/ready links on ``clk_core``, which the block makes from ``ref_clk`` and sends out on
 ``clk_out_west`` and ``clk_out_east``. A transfer happens at a rising edge where valid and ready are both high. The
 sender must hold valid and data until the transfer. ``detection_ready`` and ``readout_valid`` are low whenever the
-core is in reset, even while the PLL is stopped.
+core is in reset, even while the PLL is stopped. ``detection_ready`` is high only in a cycle that follows one with
+``detection_valid`` high, since the front end's clock gate opens on a registered copy of valid: a word offered
+after a cycle without one waits at least one cycle. Words offered back to back keep the rate of one every two
+cycles.
 
 Detection word
 --------------

@@ -209,6 +209,12 @@ The west tile of each tile row feeds the chain input of the east tile, which pas
 east tiles feed the merge. The merge therefore issues reads to east tiles one cycle later than to west tiles
 within a two-cycle slot, so that every beat reaches it in order and one per cycle.
 
+The merge's FIFO drives the readout port from two registered output slots. A slot loads from the FIFO only while
+it is empty, and the two slots load and drain in turn, so the port sends one beat per cycle while
+``readout_ready`` is high. The load, and so each slot's clock gate enable, comes from registers alone:
+``readout_ready`` reaches only the slot flags and the drain pointer, which sit on the register tree with the
+port's other registers, and no clock gate, whose clock arrives far ahead of them.
+
 Latency and throughput
 ----------------------
 
@@ -260,7 +266,14 @@ ORed with the core reset, so every flop sees the reset edges, and the gates open
 tile and merge gates take the reset from a register of their own, clocked by the root clock, because these gates
 sit far ahead of the registers in the tree and across the die from the reset synchronizer. They open one cycle
 after the core reset asserts and close one cycle after it ends, which leaves every flop behind them its reset
-edges, since the core reset is released only after eight ``clk_core`` edges.
+edges, since the core reset is released only after eight ``clk_core`` edges. Each of these registers also takes
+its unit's activity (the tile's reads and commands, the merge's readout start), which opens the gate anyway; the
+registers then differ, and synthesis cannot merge them into one register whose output crosses the die.
+
+The front end's gate opens on a register that samples ``detection_valid`` beside the port, not on the port
+itself, so no port reaches a gate enable. Both sides of the detection handshake are qualified by that register:
+a word moves only in a cycle whose closing edge the gate passes, and a burst that finds the front end idle starts
+one cycle later.
 
 Resets
 ------

@@ -23,11 +23,13 @@ module oga_activity_timer #(
 
   // The reset term lets every flop behind the gate see the synchronous reset. It comes from a register beside
   // the gate, because the gate is clocked far ahead of the reset synchronizer across the die. The gate then
-  // opens one cycle after the core reset asserts and closes one cycle after it ends.
+  // opens one cycle after the core reset asserts and closes one cycle after it ends. The register also takes the
+  // activity, which the timer holds anyway, so that it differs from the other gates' registers: synthesis merges
+  // equal registers into one, whose output would cross the die to every gate.
   logic in_reset;
 
   always_ff @(posedge clk) begin
-    in_reset <= ~rst_n;
+    in_reset <= ~rst_n | activity;
   end
 
   assign enable = activity | (remaining != '0) | in_reset;

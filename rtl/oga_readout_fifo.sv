@@ -1,4 +1,4 @@
-// Readout beat FIFO with a registered head that drives the readout port.
+// Readout beat FIFO with two registered output slots that drive the readout port in turn.
 module oga_readout_fifo #(
   parameter int DEPTH       = 9,
   parameter int WIDTH       = 256,
@@ -10,9 +10,11 @@ module oga_readout_fifo #(
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   input  logic             head_ready,   // head accepted in this cycle
+  input  logic             load_last,    // flag stored with the entry that moves into a slot in this cycle
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             head_load     // an entry moves into the head, freeing its place
+  output logic             head_last,    // flag of the slot on the port, low while no slot is full
+  output logic             head_load     // an entry moves into a slot, freeing its place
 );
 
   logic [DEPTH-1:0]       write_select;  // one-hot
@@ -21,17 +23,27 @@ module oga_readout_fifo #(
   logic [DEPTH-1:0]       entry_clock;
   logic [WIDTH-1:0]       entry_selected [DEPTH];
   logic [WIDTH-1:0]       read_data;
-  logic                   head_clock;
+  logic [1:0]             slot_full;
+  logic                   fill_slot;     // slot that loads next
+  logic                   drain_slot;    // slot on the port, the older one
+  logic                   head_accepted;
+  logic [1:0]             slot_clock;
+  logic [1:0][WIDTH-1:0]  slot_data;
+  logic [1:0]             slot_last;
 
   // POINTERS
-  assign head_load = (count != '0) & (~head_valid | head_ready);
+  // A slot loads only while it is empty, so the load and the slot clock enables come from registers alone:
+  // readout_ready reaches the slot flags and the drain pointer, which sit on the register tree, and no clock
+  // gate enable. With ready held high the two slots alternate and the port takes one beat per cycle.
+  assign head_load     = (count != '0) & ~slot_full[fill_slot];
+  assign head_valid    = slot_full[drain_slot];
+  assign head_accepted = head_valid & head_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
       read_select  <= DEPTH'(1);
       count        <= '0;
-      head_valid   <= 1'b0;
     end else begin
       if (write_valid) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
@@ -39,8 +51,30 @@ module oga_readout_fifo #(
       if (head_load) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count      <= count + COUNT_WIDTH'(write_valid) - COUNT_WIDTH'(head_load);
-      head_valid <= head_load | (head_valid & ~head_ready);
+      count <= count + COUNT_WIDTH'(write_valid) - COUNT_WIDTH'(head_load);
+    end
+  end
+
+  // A slot that loads is empty and the slot that drains is full, so the two never name the same slot at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_full  <= 2'b00;
+      fill_slot  <= 1'b0;
+      drain_slot <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (head_load && fill_slot == 1'(slot)) begin
+          slot_full[slot] <= 1'b1;
+        end else if (head_accepted && drain_slot == 1'(slot)) begin
+          slot_full[slot] <= 1'b0;
+        end
+      end
+      if (head_load) begin
+        fill_slot <= ~fill_slot;
+      end
+      if (head_accepted) begin
+        drain_slot <= ~drain_slot;
+      end
     end
   end
 
@@ -70,17 +104,28 @@ module oga_readout_fifo #(
     end
   end
 
-  // HEAD
-  // readout_ready reaches only the gate enable and a few control flops, not the 256 data flops.
-  oga_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (test_enable),
-    .gated_clk   (head_clock)
-  );
+  // SLOTS
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    oga_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (head_load & (fill_slot == 1'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clock[slot])
+    );
 
-  always_ff @(posedge head_clock) begin
-    head_data <= read_data;
+    logic [WIDTH-1:0] data;
+    logic             last;
+
+    always_ff @(posedge slot_clock[slot]) begin
+      data <= read_data;
+      last <= load_last;
+    end
+
+    assign slot_data[slot] = data;
+    assign slot_last[slot] = last;
   end
+
+  assign head_data = drain_slot ? slot_data[1] : slot_data[0];
+  assign head_last = head_valid & (drain_slot ? slot_last[1] : slot_last[0]);
 
 endmodule

@@ -124,8 +124,10 @@ module oga_readout_merge #(
     .write_valid (chain_valid),
     .write_data  (chain_data),
     .head_ready  (readout_ready),
+    .load_last   (beats_loaded == LAST_BEAT),
     .head_valid  (readout_valid),
     .head_data   (readout_data),
+    .head_last   (readout_last),
     .head_load   (head_load)
   );
 
@@ -135,18 +137,12 @@ module oga_readout_merge #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_loaded <= 10'd0;
-      readout_last <= 1'b0;
       readout_done <= 1'b0;
     end else begin
       if (readout_start) begin
         beats_loaded <= 10'd0;
       end else if (head_load) begin
         beats_loaded <= beats_loaded + 10'd1;
-      end
-      if (head_load) begin
-        readout_last <= beats_loaded == LAST_BEAT;
-      end else if (beat_accepted) begin
-        readout_last <= 1'b0;
       end
       readout_done <= beat_accepted & readout_last;
     end

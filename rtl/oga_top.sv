@@ -67,6 +67,7 @@ module oga_top (
   logic frontend_clock;
   logic frontend_enable;
   logic frontend_detection_valid;
+  logic detection_seen;
   logic frontend_detection_ready;
   logic detection_stage;
   logic config_valid;
@@ -267,11 +268,19 @@ module oga_top (
     .data_out (detection_stage)
   );
 
-  assign detection_ready          = frontend_detection_ready & detection_stage;
-  assign frontend_detection_valid = detection_valid & detection_stage;
+  // The front end's root gate opens on a registered copy of valid, so that no port reaches a gate enable: the
+  // gate is clocked far ahead of the port registers. Both sides of the handshake are qualified by that copy, so
+  // a beat moves only in a cycle whose closing edge the gate passes. The source waits one cycle at the start of
+  // each burst.
+  always_ff @(posedge clk_core_root) begin
+    detection_seen <= detection_valid & detection_stage;
+  end
+
+  assign frontend_detection_valid = detection_valid & detection_stage & detection_seen;
+  assign detection_ready          = frontend_detection_ready & detection_stage & detection_seen;
 
   // FRONT END
-  assign frontend_enable = frame_active | frontend_detection_valid | config_valid | ~core_rst_n;
+  assign frontend_enable = frame_active | detection_seen | config_valid | ~core_rst_n;
 
   oga_clock_gate u_frontend_gate (
     .clk         (clk_core_root),
@@ -463,8 +472,10 @@ module oga_top (
 
   // READOUT MERGE
   // The reset term is registered beside the gate, as in the tile gates' timers.
+  // It also takes the readout start, which opens the gate anyway, so that synthesis does not merge it with the
+  // tile gates' registers.
   always_ff @(posedge clk_core_root) begin
-    merge_in_reset <= ~core_rst_n;
+    merge_in_reset <= ~core_rst_n | frame_readout_start;
   end
 
   assign merge_enable = frame_readout_start | merge_busy | merge_in_reset;
