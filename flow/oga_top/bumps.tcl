@@ -1,6 +1,7 @@
 # BUMPS
-# Feed points on a 40 um grid with VDD and VSS alternating. Each is up to 16 um of an M9 strap of its net,
-# where the strap runs under its pad. The VDDPLL bump lands on the PLL's own M9 strap.
+# Feed points on a 40 um grid with VDD and VSS alternating. Each is a 16 um pad over the M9 straps of its net
+# that run under it (two at the 8 um pitch of the mesh), or the nearest such strap within 10 um. The PLL has a
+# VDDPLL and a VSS pad of its own on its own M9 straps, one above the other.
 set block [ord::get_db_block]
 
 proc m9_straps {net_name} {
@@ -19,17 +20,25 @@ proc add_bump {net_name x y} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 10]
   set half [ord::microns_to_dbu 8]
+  set under {}
   set best ""
   foreach strap [m9_straps $net_name] {
     lassign $strap x1 y1 x2 y2
+    if {$y < $y1 || $y > $y2} continue
     set distance [expr {abs(($x1 + $x2) / 2 - $x)}]
-    if {$y >= $y1 && $y <= $y2 && $distance <= $reach
-        && ($best eq "" || $distance < [lindex $best 0])} {
-      set best [list $distance $x1 $x2 [expr {max($y1, $y - $half)}] [expr {min($y2, $y + $half)}]]
+    set box [list $x1 [expr {max($y1, $y - $half)}] $x2 [expr {min($y2, $y + $half)}]]
+    if {$distance <= $half} {
+      lappend under $box
+    }
+    if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance {*}$box]
     }
   }
-  if {$best eq ""} {
-    return 0
+  if {![llength $under]} {
+    if {$best eq ""} {
+      return 0
+    }
+    set under [list [lrange $best 1 end]]
   }
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -40,8 +49,10 @@ proc add_bump {net_name x y} {
   }
   set bpin [odb::dbBPin_create $bterm]
   $bpin setPlacementStatus FIRM
-  lassign $best distance x1 x2 y1 y2
-  odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer M9] $x1 $y1 $x2 $y2
+  set m9 [[[ord::get_db] getTech] findLayer M9]
+  foreach box $under {
+    odb::dbBox_create $bpin $m9 {*}$box
+  }
   return 1
 }
 
@@ -58,8 +69,15 @@ for {set row 0} {($row + 0.5) * $pitch < [$die yMax]} {incr row} {
 }
 
 set pll_box [[$block findInst u_pll] getBBox]
-dict incr bumps VDDPLL [add_bump VDDPLL [expr {([$pll_box xMin] + [$pll_box xMax]) / 2}] \
-  [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]]
+set pll_x [expr {([$pll_box xMin] + [$pll_box xMax]) / 2}]
+set pll_y [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]
+set pad_offset [ord::microns_to_dbu 8]
+foreach {net_name y} [list VDDPLL [expr {$pll_y - $pad_offset}] VSS [expr {$pll_y + $pad_offset}]] {
+  if {![add_bump $net_name $pll_x $y]} {
+    utl::error FLW 953 "No $net_name strap of the PLL under its pad."
+  }
+  dict incr bumps $net_name
+}
 dict for {net_name count} $bumps {
   if {!$count} {
     utl::error FLW 951 "No bump found a strap of $net_name."

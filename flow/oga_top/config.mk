@@ -41,6 +41,13 @@ export PLACE_DENSITY = 0.55
 # The partitions stay sinks of the tree builder, which reads their insertion delay from the views.
 export TREE_MACRO_MASTERS =
 export TREE_CLOCK_PORTS = clk_out_west clk_out_east
+export TREE_PARTITION_MASTERS = oga_tile oga_frontend
+export TREE_PARTITION_CLOCK_PIN = clk
+export TREE_PARTITION_BUFFER = BUFx24_ASAP7_75t_L
+# The tree builder stops splitting a region once it holds 15 sinks, so sparse registers across the die hung
+# on leaf wires of up to 90 um at 175 ps of slew (top-eco-3). Clusters of at most 20 um bound the leaf wires.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
 export ECO_CLOCK_REPAIR = 1
 
 # GDS

@@ -8,15 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDPLL
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 as in the partitions, M7 across the partitions, and the M8 and M9
-# mesh under the bumps. The M8 and M9 pairs repeat every 20 um, so every 40 um bump lands on a strap of its net.
+# mesh under the bumps. The M8 and M9 pairs repeat every 8 um, so every 16 um pad of the 40 um bump grid covers
+# two straps of its net. At 20 um, with one strap a pad, the top's drop was 2.54% on VDD (top-eco-3), most of
+# it along M9 (0.4 ohm a square at sign-off); the straps stay below M9's largest width of 2 um.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 4.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,7 +34,8 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {oga_tile o
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # PLL
-# Its own VDDPLL and VSS straps from its M6 pins up to M9, where the VDDPLL bump lands. The grid covers the PLL
+# Its own VDDPLL and VSS straps from its M6 pins up to M9, where its VDDPLL and VSS bumps land. Fed only
+# through the core grid's rails, its VSS dropped 6.97% (top-eco-3). The grid covers the PLL
 # and its halo, so no core strap passes over it.
 set pll_halo $::env(PLL_HALO)
 define_pdn_grid -name pll -voltage_domains CORE -macro -cells oga_pll \
