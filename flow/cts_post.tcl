@@ -13,17 +13,93 @@ if {[info exists ::env(TREE_PARTITION_MASTERS)] && $::env(TREE_PARTITION_MASTERS
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 940 "[$inst getName] has no connected pin $::env(TREE_PARTITION_CLOCK_PIN)."
     }
+    set net [$iterm getNet]
     set box [$iterm getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set name partition_clock_buffer_$count
-    insert_buffer -buffer_cell $::env(TREE_PARTITION_BUFFER) \
-      -load_pins [get_pins "[$inst getName]/$::env(TREE_PARTITION_CLOCK_PIN)"] \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TREE_PARTITION_BUFFER)] $name]
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    $pin_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
     incr count
   }
+  global_connect
   detailed_placement
   utl::info FLW 941 "Buffered $count partition clock pins."
+}
+
+# FAR LEAF SINKS
+# The tree builder stops splitting a region once it holds 15 sinks, whatever their spread, so at the top a leaf
+# buffer in the middle of a 100 by 23 um region drove registers up to 85 um away, at 170 ps of clock slew. Sinks
+# further from their leaf buffer than TREE_LEAF_REACH are grouped by distance, and each group gets a buffer of its
+# own at its centre.
+proc oga_sink_master {master} {
+  return [regexp {^(DFF|SDF|ASYNC|ICG)} $master]
+}
+if {[info exists ::env(TREE_LEAF_REACH)] && $::env(TREE_LEAF_REACH) ne ""} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $::env(TREE_LEAF_REACH)]
+  set group_size [ord::microns_to_dbu [expr {$::env(TREE_LEAF_REACH) / 2.0}]]
+  set leaf_master [[ord::get_db] findMaster $::env(TREE_LEAF_BUFFER)]
+  set groups 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || ![oga_sink_master [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] first fx fy
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink iterm x y
+        if {abs($x - $fx) + abs($y - $fy) <= $group_size} { lappend group $sink } else { lappend rest $sink }
+      }
+      set far $rest
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        incr sx $x
+        incr sy $y
+      }
+      set name leaf_split_buffer_$groups
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      set group_net [odb::dbNet_create $block ${name}_net]
+      $group_net setSigType CLOCK
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $group_net
+        incr moved
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr groups
+    }
+  }
+  global_connect
+  detailed_placement
+  utl::info FLW 942 "Gave $moved far leaf sinks $groups buffers of their own."
 }
 
 # TIMING AFTER THE TREE

@@ -45,9 +45,10 @@ export TREE_PARTITION_MASTERS = oga_tile oga_frontend
 export TREE_PARTITION_CLOCK_PIN = clk
 export TREE_PARTITION_BUFFER = BUFx24_ASAP7_75t_L
 # The tree builder stops splitting a region once it holds 15 sinks, so sparse registers across the die hung
-# on leaf wires of up to 90 um at 175 ps of slew (top-eco-3). Clusters of at most 20 um bound the leaf wires.
-export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 20
+# on leaf wires of up to 90 um at 175 ps of slew (top-eco-3); its cluster settings did not change that. Sinks
+# over 25 um from their leaf buffer get buffers of their own (cts_post.tcl).
+export TREE_LEAF_REACH = 25
+export TREE_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export ECO_CLOCK_REPAIR = 1
 
 # GDS
