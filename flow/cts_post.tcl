@@ -37,7 +37,9 @@ if {[info exists ::env(TREE_PARTITION_MASTERS)] && $::env(TREE_PARTITION_MASTERS
 # The tree builder stops splitting a region once it holds 15 sinks, whatever their spread, so at the top a leaf
 # buffer in the middle of a 100 by 23 um region drove registers up to 85 um away, at 170 ps of clock slew. Sinks
 # further from their leaf buffer than TREE_LEAF_REACH are grouped by distance, and each group gets a buffer of its
-# own at its centre.
+# own at its centre, driven from the net that drives the leaf buffer, so that the group keeps the leaf's depth.
+# (Hung below the leaf buffer, such groups arrived a buffer later, and three port registers ended 98 ps after the
+# mean arrival.)
 proc oga_sink_master {master} {
   return [regexp {^(DFF|SDF|ASYNC|ICG)} $master]
 }
@@ -56,6 +58,8 @@ if {[info exists ::env(TREE_LEAF_REACH)] && $::env(TREE_LEAF_REACH) ne ""} {
       if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
     }
     if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL"} continue
     lassign [$driver getLocation] dx dy
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT" || ![oga_sink_master [[[$iterm getInst] getMaster] getName]]} continue
@@ -90,7 +94,7 @@ if {[info exists ::env(TREE_LEAF_REACH)] && $::env(TREE_LEAF_REACH) ne ""} {
         $iterm connect $group_net
         incr moved
       }
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $parent
       [$buffer findITerm Y] connect $group_net
       $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
       $buffer setPlacementStatus PLACED

@@ -81,7 +81,11 @@ if {[info exists ::env(ECO_CLOCK_REPAIR)] && $::env(ECO_CLOCK_REPAIR)} {
 # Routing again moves every wire, which cost up to 2.5 ps of hold in the front end, so hold is repaired here with
 # 3 ps more than the flow's margin. The same reroute took 7 ps of setup from the front end's paths from rst_n
 # (the front end's first ECO: +1.3 ps after repair, -5.8 ps at sign-off), so setup is repaired with 15 ps in hand.
-repair_design -slew_margin 5 -cap_margin 5
+set slew_margin 5
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  set slew_margin $::env(ECO_SLEW_MARGIN)
+}
+repair_design -slew_margin $slew_margin -cap_margin 5
 set ::env(HOLD_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + 3}]
 set ::env(SETUP_SLACK_MARGIN) 15
 repair_timing_helper

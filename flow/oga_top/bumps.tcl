@@ -1,7 +1,7 @@
 # BUMPS
-# Feed points on a 40 um grid with VDD and VSS alternating. Each is a 16 um pad over the M9 straps of its net
-# that run under it (two at the 8 um pitch of the mesh), or the nearest such strap within 10 um. The PLL has a
-# VDDPLL and a VSS pad of its own on its own M9 straps, one above the other.
+# Feed points on a 40 um grid with VDD and VSS alternating. Each is a 20 um pad over the M9 straps of its net
+# that run under it (two or three at the 8 um pitch of the mesh), or the nearest such strap within 10 um. The PLL
+# has a VDDPLL and a VSS pad of its own on its own M9 straps, 16 um long and one above the other.
 set block [ord::get_db_block]
 
 proc m9_straps {net_name} {
@@ -16,10 +16,10 @@ proc m9_straps {net_name} {
   return $boxes
 }
 
-proc add_bump {net_name x y} {
+proc add_bump {net_name x y {pad 20}} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 10]
-  set half [ord::microns_to_dbu 8]
+  set half [ord::microns_to_dbu [expr {$pad / 2.0}]]
   set under {}
   set best ""
   foreach strap [m9_straps $net_name] {
@@ -73,7 +73,7 @@ set pll_x [expr {([$pll_box xMin] + [$pll_box xMax]) / 2}]
 set pll_y [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]
 set pad_offset [ord::microns_to_dbu 8]
 foreach {net_name y} [list VDDPLL [expr {$pll_y - $pad_offset}] VSS [expr {$pll_y + $pad_offset}]] {
-  if {![add_bump $net_name $pll_x $y]} {
+  if {![add_bump $net_name $pll_x $y 16]} {
     utl::error FLW 953 "No $net_name strap of the PLL under its pad."
   }
   dict incr bumps $net_name

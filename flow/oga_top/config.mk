@@ -46,10 +46,14 @@ export TREE_PARTITION_CLOCK_PIN = clk
 export TREE_PARTITION_BUFFER = BUFx24_ASAP7_75t_L
 # The tree builder stops splitting a region once it holds 15 sinks, so sparse registers across the die hung
 # on leaf wires of up to 90 um at 175 ps of slew (top-eco-3); its cluster settings did not change that. Sinks
-# over 25 um from their leaf buffer get buffers of their own (cts_post.tcl).
-export TREE_LEAF_REACH = 25
+# over 20 um from their leaf buffer get buffers of their own (cts_post.tcl). At 25 um one timer register still
+# saw 61.3 ps of clock slew at TT (top-eco-4).
+export TREE_LEAF_REACH = 20
 export TREE_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export ECO_CLOCK_REPAIR = 1
+# The ECO's routing moves every wire, and eleven long distribution nets of top-eco-4 ended up to 56 ps over the
+# slew limit after a repair with 5% in hand, so the top repairs slew with 20%.
+export ECO_SLEW_MARGIN = 20
 
 # GDS
 # The PLL is a black box with no layout here, and the grid macros inside the partitions have none either.

@@ -8,17 +8,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDPLL
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 as in the partitions, M7 across the partitions, and the M8 and M9
-# mesh under the bumps. The M8 and M9 pairs repeat every 8 um, so every 16 um pad of the 40 um bump grid covers
-# two straps of its net. At 20 um, with one strap a pad, the top's drop was 2.54% on VDD (top-eco-3), most of
-# it along M9 (0.4 ohm a square at sign-off); the straps stay below M9's largest width of 2 um.
+# mesh under the bumps. The M8 and M9 pairs repeat every 8 um, so every 20 um pad of the 40 um bump grid covers
+# two or three straps of its net. At 20 um, with one strap a pad, the top's drop was 2.54% on VDD (top-eco-3),
+# most of it along M9 (0.4 ohm a square at sign-off); at 8 um with 1.6 um straps and 16 um pads, VSS still
+# dropped 1.61% (top-eco-4). The straps stay below M9's largest width of 2 um.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 4.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 4.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
