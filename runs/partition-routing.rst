@@ -82,3 +82,43 @@ hold buffers in ECO    38               1,642
 router violations      0                0
 DRC, LVS               clean            clean
 =====================  ===============  ===============
+
+Second ECO pass
+---------------
+
+Both partitions were repaired again from their routed databases by the same scripted ECO, which now repairs setup
+with 15 ps in hand (``frontend-eco-4`` met setup by 1.3 ps before its reroute and missed it by 5.8 ps after) and
+hold with 3 ps more than the flow's margin. Their RTL and the flow up to routing are as before, so ``make`` builds
+these databases from the committed sources.
+
+``frontend-eco-5`` repaired 44 setup endpoints to +15.6 ps and 1,602 hold endpoints with 1,642 buffers before the
+reroute; its whole sign-off run passed. ``tile-eco-3`` repaired hold with 164 buffers; its whole run passed every
+check but the control mutant bar.
+
+=====================  ===============  ===============
+figure                 tile-eco-3       frontend-eco-5
+=====================  ===============  ===============
+verdict                OPEN (mutants)   PASS
+setup WNS, func SS     +21.0 ps         +15.9 ps
+hold WNS, all modes    +3.8 ps (FF)     +3.9 ps (FF)
+utilization, routed    57.1%            72.6%
+static IR drop         0.33%            0.11%
+router violations      0                0
+DRC, LVS               clean            clean
+=====================  ===============  ===============
+
+The tile's control mutants stay at 13 of 20 caught (one more proved equivalent, one set aside), against a bar of
+14. The survivors, from the run's list, and why the ports do not show them:
+
+* ``valid_t0`` stuck at 1 in ``clear_t0``: the tile then clears the row of its last command whenever it is idle
+  after a clear. The issue register holds ``OP_CLEAR`` only between a clear and the next command, the row was just
+  cleared, and sweeps and updates replace the operation before they reach the tile.
+* ``write_t3`` stuck at 1 in one slice, and ``read_t1`` stuck at 1 in two slices: the slice then writes its last
+  written row again with the same data, or reads a row that nothing uses; the write-hold and forwarding
+  registers load the same values.
+* The macro selection ``tap_bin[tap][5:3] == macro`` inverted or forced, and ``access_read`` forced: these change
+  which macros are enabled for a read, not the data that the kernel writes back.
+* ``rst_n`` stuck at 1 for ``write_t2`` in one slice: the write enable then starts unknown, but the core reset holds
+  for eight edges, which flush it, and the grid is undefined until software clears it.
+
+This reasoning is not a proof, and the bench has no test that tells any of them apart at the ports.
