@@ -32,6 +32,11 @@ top-cts-4           clock tree  -6.3      -          +4.0        -           -  
 top-grt-4           global rt   -103.0    -          +4.0        0           -           scan and port-to-gate paths
 top-eco-2           sign-off    -4.2      -4.9       -6.2        0           0           run stopped after LVS
 top-eco-3           sign-off    -36.9     -36.9      -26.0       0           0           IR 2.54% VDD, 6.97% VSS
+tile-eco-3          sign-off    +21.0     0          +3.8        0           0           OPEN, mutant bar only
+frontend-eco-5      sign-off    +15.9     0          +3.9        0           0           PASS, 72.6%
+top-cts-6           clock tree  +0.5      -          +3.8        -           -           leaf groups, pin buffers
+top-eco-4           sign-off    met       0          met         0           0           VSS 1.61%, port skew 98 ps
+top-eco-5           sign-off    -35.4     -35.4      -3.3        0           0           OPEN, IR 1.13% and 1.48%
 ==================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 Records: ``trial-synthesis.rst``, ``tile-placement.rst``, ``frontend-placement.rst``, ``top-placement.rst``,

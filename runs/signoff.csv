@@ -34,20 +34,20 @@ oga_tile,synth_cells,26536
 oga_tile,timed_endpoints,22215
 oga_tile,wire_length_um,205449
 oga_top,bench_cycles_per_detection,1.975
-oga_top,bench_idle_end_ns,16096.7
-oga_top,bench_idle_start_ns,11578.5
-oga_top,bench_workload_end_ns,11567.3
-oga_top,bench_workload_start_ns,7049.1
-oga_top,cell_area_um2,2131.06
+oga_top,bench_idle_end_ns,16111.2
+oga_top,bench_idle_start_ns,11588.5
+oga_top,bench_workload_end_ns,11572.7
+oga_top,bench_workload_start_ns,7050
+oga_top,cell_area_um2,2204.61
 oga_top,core_area_um2,86444.2
 oga_top,die_area_um2,87797.3
-oga_top,excepted_endpoints,1384
+oga_top,excepted_endpoints,1410
 oga_top,exceptions,15
-oga_top,hold_slack_ns,-0.026003
+oga_top,hold_slack_ns,-0.003292
 oga_top,max_delays_ns,15.909
 oga_top,period_ns,10
-oga_top,power_mw,89.8831
-oga_top,setup_slack_ns,-0.036928
-oga_top,synth_cells,6634
-oga_top,timed_endpoints,21666
-oga_top,wire_length_um,156975
+oga_top,power_mw,91.0478
+oga_top,setup_slack_ns,-0.035408
+oga_top,synth_cells,7236
+oga_top,timed_endpoints,23260
+oga_top,wire_length_um,162569

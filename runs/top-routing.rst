@@ -77,3 +77,57 @@ runs from random and all-ones starts, coverage, mutants and power. Flat timing a
 (``tests/flat_sta``) shows more than the views do: setup -233.2 ps from the tiles' chain ends to the top's
 ``scan_out`` ports, which the functional mode times at the core period, and hold -88.7 ps at SS into the front
 end's input queue, whose registers are clocked later than the top's mean arrival.
+
+Second pass
+-----------
+
+The top's RTL changed so that no port reaches a clock gate enable: the readout FIFO drives the port from two
+registered slots that load while empty, and the front end's root gate opens on a registered copy of
+``detection_valid``, which also qualifies both sides of the detection handshake. The tile and merge gates' reset
+registers now differ, so synthesis keeps them apart. The flow changed in four places, each for a cause read in
+``top-eco-3`` or in flat timing:
+
+* A BUFx24 beside each partition's clock pin. The views give the pin only its first buffer's capacitance
+  (4.5 fF in the tile), while the pin's net runs on inside the partition; flat timing had a root gate driving
+  22 fF at 350 ps of slew, and the tiles' registers 90 ps later than their views said.
+* Group buffers for far leaf sinks. The tree builder stops splitting a region at 15 sinks, so leaf buffers drove
+  registers up to 85 um away at 170 ps of clock slew. Sinks over 20 um from their leaf buffer now get a buffer at
+  their group's centre, driven from the net that drives the leaf, so they keep the leaf's depth. Its cluster
+  settings (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``) did not change the leaves and were dropped.
+* The M8 and M9 mesh at an 8 um pitch with 1.8 um straps, 20 um bump pads over two or three straps of their net,
+  and a VSS bump of the PLL's own.
+* The ECO repairs setup with 15 ps in hand and, at the top, slew with 20%.
+
+``top-eco-4`` (8 um mesh with 1.6 um straps and 16 um pads, group buffers hung below their leaf, slew repaired
+with 5%) met setup and hold in every mode in sign-off's timing, and VDD's drop was within its limit. Its open
+items were VSS at 1.61% at ``u_tile0``, three port registers (the readout stage) 98 ps after the mean arrival,
+one timer register at 61.3 ps of clock slew at TT, and eleven long distribution nets up to 56 ps over the slew
+limit after the ECO's reroute. Each of the last three changes above answers one of them. Flat timing on
+``top-eco-4`` with the final partitions improved from setup -233.2 and hold -88.7 ps to -146.3 and -30.7 ps.
+
+``top-eco-5`` is the top rebuilt from its floorplan with all four changes and repaired by the ECO. Global routing
+had no overflow and the ECO's detailed route ended with no violation. Its whole sign-off run ended OPEN: every
+failing item is in the pending list.
+
+==========================  ===============================================================================
+item                        result
+==========================  ===============================================================================
+setup, func, SS             -35.4 ps, one endpoint: ``scan_in[1]`` into the SI pin of a readout slot flop
+                            across the die, on a wire at 408 ps of slew
+hold, FF                    -3.3 ps, one scan hop between activity timer registers (-5.1 ps in all)
+slew                        5 pins over 320 ps at SS, the same SI pin and four distribution inverters
+clocks                      port-register skew 84.8 ps at SS (4 of 533 over 45.45 ps); clock slew passes
+                            (27.8 ps at TT)
+IR drop                     1.13% on VDD, 1.48% on VSS, 0.58% on VDDPLL, against 1.5%: passes
+levels                      the tile's run is OPEN on its mutant bar; the front end's passes
+equiv, rtl                  15 partition scan inputs rewired by the top's scan stitch (``tool:`` row)
+==========================  ===============================================================================
+
+Passed besides: placement, grid, routing, macros, DRC, LVS, crossings, constraints, exceptions, the bench and its
+gate-level runs, coverage, mutants, power and the die-area goal.
+
+Flat timing on ``top-eco-5`` with the final partitions (``tests/flat_sta``): setup -136.2 ps in func at SS over
+14 endpoints, all from the tiles' chain ends to the top's ``scan_out`` ports; hold -25.0 ps in func and -35.0 ps in
+shift at FF, from ``detection_data`` into the front end's input queue. Flat timing finds the front end's queue
+registers about 30 ps later at FF than its view does, and partition pins with more load than the views give them;
+the top's own sign-off passes both groups of paths.
