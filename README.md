@@ -9,64 +9,63 @@ nearest static hit and streams the grid out. It is built in ASAP7 at 1.1 GHz wit
 ![Routed top](runs/images/oga_top_route.png)
 
 The routed top, 419 by 210 um: the front end and the PLL (south-west corner) in the west column, the four tiles,
-and the readout merge in the east column (run `top-eco-3`).
+and the readout merge in the east column, under the M8 and M9 power mesh (run `top-eco-5`).
 
 ## Status
 
 Every level is routed to GDS and has a whole `signoff run` in every mode (func, shift, capture), recorded in
-`runs/signoff.csv`. The tile signs off OPEN, with its control mutant bar as the one pending item. The front end and
-the top do not sign off: their misses stand in `signoff/pending` with their figures, and the open items below say
-why. Figures come from the runs named in `runs/runs.rst`, made from the sources of commit 0d772ce, except that the
-tile's ECO ran before the ECO repaired hold with 3 ps of extra margin (commit 7ee1685), so `make` now rebuilds it
-with that margin.
+`runs/signoff.csv`. The front end signs off (PASS). The tile and the top end OPEN: each item that fails stands in
+`signoff/pending` with its figure, and the open items below say why. Figures come from the runs named in
+`runs/runs.rst` (`tile-eco-3`, `frontend-eco-5`, `top-eco-5`), made from the sources of commit 6ee36ad; later
+commits change only documents, the run record and the pending list.
+
+RTL is frozen at every level from commit c13fba9, the last RTL change (the top's port paths). A later change to the
+frozen design goes in as an ECO, as the requirements' section on sign-off describes.
 
 | target (requirements) | measured | run or test | state |
 |---|---|---|---|
-| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +14.7 ps; front end -5.8 ps (14 endpoints from `rst_n`); top -36.9 ps (`readout_ready` into a gate) | tile-eco-2, frontend-eco-4, top-eco-3 | tile met; front end and top open |
-| hold at FF, 8 ps | tile +2.7 ps; front end +3.8 ps; top -26 ps at the front end's detection inputs | same | tile and front end met; top open |
-| flat timing across the levels | func SS setup -233.2 ps (scan_out at the core period), hold -88.7 ps into the front end's queue | tests/flat_sta | open |
-| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; `readout_ready` misses by 36.9 ps | top-eco-3 | open |
+| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +21.0 ps; front end +15.9 ps; top -35.4 ps on one path (`scan_in[1]` into a slot flop's scan input) | tile-eco-3, frontend-eco-5, top-eco-5 | partitions met; top open |
+| hold at FF, 8 ps | tile +3.8 ps; front end +3.9 ps; top -3.3 ps on one scan hop | same | partitions met; top open |
+| flat timing across the levels | func SS setup -136.2 ps (tile chain ends to `scan_out`), hold -25.0 ps func and -35.0 ps shift at FF into the front end's queue | tests/flat_sta on top-eco-5 | open |
+| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode and met on every data port; port-register skew 84.8 ps at the top against 45.45 ps | top-eco-5 | open (skew) |
 | detection to kernel written at most 16 cycles | 12 cycles | tests/latency | met in RTL |
 | one detection every 2 cycles (goal at most 2.0) | 1.975 cycles per detection | bench run workload | met |
-| SLVT at most 35% of cells | tile 21.6%, front end 3.2%, top 6.0%, chip 14.7% (tile four times) | tests/targets | met |
-| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement; 57.0% and 72.6% routed | tests/targets | met at placement, front end 1.3 points over |
+| SLVT at most 35% of cells | tile 21.5%, front end 3.2%, top 10.8%, chip 15.1% (tile four times) | tests/targets | met |
+| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement; 57.1% and 72.6% routed | tests/targets | met at placement |
 | channels at most 12 um | widest 10.01 um, six channels | tests/targets | met |
 | partitions M1-M6, top M7, M8-M9 power | as built; routing and DRC clean at every level | sign-off routing, drc | met |
-| static IR drop at most 2% per rail, levels added | tile 0.33%, front end 0.11%; top 2.54% VDD and 6.97% VSS at the PLL, so 2.63% and 7.08% added | sign-off ir, tests/targets | open at the top |
-| PLL reference transition at most 40 ps | 12.6 ps at SS, 6.7 ps at FF | tests/targets | met |
-| idle power at most 15% of the workload's | 1.65 mW idle against 25.31 mW in the workload window, 6.51% (standard cells at TT, from gate-level activity of the final netlists) | tests/power | met |
-| full scan | 16 chains (2 per tile of 1,492 flops, 7 in the front end of 1,592, top flops at the heads, one pclk chain), all shift with the traced length | tests/scan on the final netlists | met |
+| static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.22% and 1.59% | sign-off ir, tests/targets | met |
+| PLL reference transition at most 40 ps | 12.3 ps at SS, 6.5 ps at FF | tests/targets | met |
+| idle power at most 15% of the workload's | 1.72 mW idle against 25.66 mW in the workload window, 6.69% (standard cells at TT, from gate-level activity of the final netlists) | tests/power | met |
+| full scan | 16 chains at the top (2 per tile of 1,492 flops, 7 in the front end of 1,592, top flops at the heads, one pclk chain), all shift with the traced length | tests/scan on the final netlists | met |
 
-The top's DRC and LVS are clean, with the PLL taken as a black box. Coverage is 100% of lines and branches at
-every level and runs in CI. The four-state reset simulation finds no
-control output unknown after reset at any level (tests/xprop). LVS and DRC are clean at every level.
+DRC and LVS are clean at every level, with the PLL taken as a black box at the top. Coverage is 100% of lines and
+branches at every level and runs in CI. The four-state reset simulation finds no control output unknown after
+reset at any level (tests/xprop).
 
 ## Open items
 
-RTL is frozen for the partitions (`oga_tile`, `oga_frontend`), whose last change predates this pass. The top is
-not frozen: two of its port paths need a registered (skid) stage before they reach a root clock gate, and its
-scan pins and chain heads need to move next to their partitions. Everything below that stays open is listed in
-`signoff/pending` with its figure.
+Everything below is listed in `signoff/pending` with its figure.
 
-- The top's whole sign-off run fails on setup from `readout_ready` into the FIFO head gate (-36.9 ps), on hold at
-  the front end's detection inputs after the front end's last ECO changed its views (up to -26 ps at FF), on ten
-  slews over 320 ps at SS around the clock mux, and on clock slew and skew at a few sinks of the root net (the
-  detection port stage 137 ps from the mean arrival). The cause of the first and last is structural: the top's
-  registers are balanced with the partitions' insertion delay (217 ps), so the root gates sit about 300 ps ahead of
-  them and a port that feeds a gate enable loses that much of its budget (`runs/top-routing.rst`).
+- The top's whole run (`top-eco-5`) is OPEN on: setup -35.4 ps on one endpoint, where the top's scan stitch put a
+  readout slot flop at the head of chain 1, across the die from `scan_in[1]` (the functional mode times scan
+  ports at half the core period), on a wire at 408 ps of slew; hold -3.3 ps on one scan hop between activity
+  timer registers; five slews over 320 ps at SS (that wire and four distribution inverters that drive all four
+  tiles); and port-register skew of 84.8 ps at SS (a readout slot flop 85 ps early, `detection_seen` 72 ps late).
+  The ECO reroutes the whole top, and these came out of its reroute. A second ECO round, and chain heads chosen
+  near their pins, are the fixes; neither was run.
+- The top's `levels` item needs each partition's own run to pass on the same GDS; the tile's is OPEN.
+- The tile's control mutant bar: 13 of 20 caught against 14. The survivors change only macro read enables and
+  selects, rewrite a row with the data it already holds, or drop a write enable's reset that the core reset
+  flushes; no bench test tells them apart at the ports (the partition routing record, section Second ECO pass).
+- Flat timing (`tests/flat_sta`) fails where the partitions' views differ from their netlists: a view gives a
+  pin only the capacitance of the first cell inside, and the front end's clock tree about 30 ps less insertion
+  delay at FF than flat timing finds. The top's own sign-off passes these paths. Flat setup -136.2 ps (tile chain
+  ends to `scan_out`, timed at half the core period in functional mode) and hold -35.0 ps (into the front end's
+  queue) are open.
 - The top's equivalence and RTL checks report the 15 partition scan inputs that the top's scan stitch rewires.
   `[[inserted]]` names only top-level ports, so these are listed with a 'tool:' reason, and the scan shift
   simulation through every chain stands in for them.
-- The front end misses setup by 5.8 ps on 14 endpoints from `rst_n` after its ECO's routing. The ECO routes the
-  whole block again from new guides, so each round moves every wire by a few picoseconds; keeping unchanged wires
-  made the router short every net.
-- Seven control mutants survive in the tile, one short of the bar (13 of 20). None changes what the ports show:
-  five only change macro read or write enables or write masks, one removes a valid bit's reset that the 8-edge
-  core reset covers, and one keeps zeroing the last clear row while idle.
-- The synthesis merges the registered reset terms of the tile and merge gates into one register, so the merge
-  gate's enable still crosses the die (5 ps short before the last ECO).
-- The top's scan inputs are timed at the core period in functional mode, and a chain's first top flop can be far
-  from its pin (-103 ps at global routing, met after the ECO).
 
 ## Documents
 
