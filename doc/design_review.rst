@@ -121,3 +121,27 @@ Second review
      - minor
      - The core reset counts as a frame end
      - bench ``commit`` (commit before frame 0)
+
+Review of the top's port change
+-------------------------------
+
+The change that keeps both ports away from the root clock gates (two output slots in the readout FIFO, and the
+front end's gate opened by a registered copy of ``detection_valid``) was read by a reviewer with no part in it,
+who worked the readout and detection handshakes cycle by cycle and ran the merge and FIFO behind the merge gate at
+ready duty cycles from 10% to 100% and through a core reset. Every frame gave 1,024 beats in order, one per cycle
+at full ready. One fault was shown, which predates the change. RTL was frozen before it was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - ``readout_last`` is not qualified by the readout port's reset stage. With beat 1,023 waiting and ``readout_ready`` low, a core reset request drops ``readout_valid`` at once while ``readout_last`` stays high until the merge's slots are cleared, or for as long as the clock stays stopped.
+     - minor
+     - Not fixed: ``readout_last`` ANDed with the stage, as an ECO on the frozen design. No beat moves, since valid is low.
+     - open; the bench judges ``readout_last`` only with valid high

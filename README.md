@@ -63,6 +63,9 @@ Everything below is listed in `signoff/pending` with its figure.
   delay at FF than flat timing finds. The top's own sign-off passes these paths. Flat setup -136.2 ps (tile chain
   ends to `scan_out`, timed at half the core period in functional mode) and hold -35.0 ps (into the front end's
   queue) are open.
+- `readout_last` is not qualified by the readout port's reset stage, so after a core reset request it can stay
+  high while `readout_valid` is low (Design review, section Review of the top's port change). No beat moves. It was
+  found after RTL freeze and is left for an ECO.
 - The top's equivalence and RTL checks report the 15 partition scan inputs that the top's scan stitch rewires.
   `[[inserted]]` names only top-level ports, so these are listed with a 'tool:' reason, and the scan shift
   simulation through every chain stands in for them.
