@@ -115,6 +115,11 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN ORDER AFTER THE TREE
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+  source $::env(ROOT_DIR)/flow/scan_reorder.tcl
+}
+
 # Snapshot before repair, for restarts and path reading.
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc

@@ -67,3 +67,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_detection"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 87800
