@@ -257,6 +257,10 @@ package oga_model_pkg;
     int malformed_events;
     string error_text;
 
+    // Row accesses of each tile's macros since the bench last set them to zero
+    int macro_reads [4][8];
+    int macro_writes [4][8];
+
     function new();
       staged = new();
       active = new();
@@ -264,7 +268,45 @@ package oga_model_pkg;
       frame_events = 0;
       malformed_events = 0;
       error_text = "";
+      clear_accesses();
       core_reset();
+    endfunction
+
+    // MACRO ACCESSES
+    function void clear_accesses();
+      for (int t = 0; t < 4; t++) begin
+        for (int m = 0; m < 8; m++) begin
+          macro_reads[t][m] = 0;
+          macro_writes[t][m] = 0;
+        end
+      end
+    endfunction
+
+    // Sweep, clear and readout rows take all eight macros of a tile
+    function void access_whole_rows(int rows, bit read, bit write);
+      for (int t = 0; t < 4; t++) begin
+        for (int m = 0; m < 8; m++) begin
+          macro_reads[t][m] += read ? rows : 0;
+          macro_writes[t][m] += write ? rows : 0;
+        end
+      end
+    endfunction
+
+    // An update row reads and writes only the macros that hold one of its kernel bins
+    function void access_kernel_row(int beam, int range_bin);
+      bit [7:0] touched;
+      touched = '0;
+      for (int i = -2; i <= 2; i++) begin
+        if (range_bin + i >= 0 && range_bin + i < BINS) begin
+          touched[((range_bin + i) / 8) % 8] = 1'b1;
+        end
+      end
+      for (int m = 0; m < 8; m++) begin
+        if (touched[m]) begin
+          macro_reads[beam % 4][m]++;
+          macro_writes[beam % 4][m]++;
+        end
+      end
     endfunction
 
     function void core_reset();
@@ -302,6 +344,7 @@ package oga_model_pkg;
         end
       end
       grid_known = 1;
+      access_whole_rows(128, 1'b0, 1'b1);
     endfunction
 
     function void request_clear();
@@ -421,6 +464,7 @@ package oga_model_pkg;
       for (int j = -2; j <= 2; j++) begin
         cell_beam = beam + j;
         if (cell_beam >= 0 && cell_beam < BEAMS) begin
+          access_kernel_row(cell_beam, range_bin);
           for (int i = -2; i <= 2; i++) begin
             cell_bin = range_bin + i;
             if (cell_bin >= 0 && cell_bin < BINS) begin
@@ -442,6 +486,7 @@ package oga_model_pkg;
         end
         nearest[b] = NO_HIT;
       end
+      access_whole_rows(128, 1'b1, 1'b1);
     endfunction
 
     // READOUT ORDER
@@ -465,6 +510,7 @@ package oga_model_pkg;
           expected_beats.push_back(beat_of(b, g, 1));
         end
       end
+      access_whole_rows(128, 1'b1, 1'b0);
     endfunction
 
     // CONFIGURATION PORT

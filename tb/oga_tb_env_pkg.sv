@@ -6,6 +6,35 @@ package oga_tb_env_pkg;
   localparam real RESET_LENGTH_NS = 20.0;
   localparam int  APB_TIMEOUT     = 400;
 
+  // MACRO PROBES
+  // The access bench binds a probe into every grid macro. The probes count here, since a class cannot name them.
+  int macro_probes = 0;
+  string unplaced_probes [$];
+  int probed_reads [4][8];
+  int probed_writes [4][8];
+
+  // Tile and slice numbers come from the instance path, which holds them in RTL and in a flattened tile alike
+  function automatic int place_probe(string path);
+    int tile;
+    int macro;
+    tile = -1;
+    macro = -1;
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_tile" && path[i + 6] >= "0" && path[i + 6] <= "3") begin
+        tile = path[i + 6] - "0";
+      end
+      if (path.substr(i, i + 7) == "g_slice[" && i + 8 < path.len() && path[i + 8] >= "0" && path[i + 8] <= "7") begin
+        macro = path[i + 8] - "0";
+      end
+    end
+    macro_probes++;
+    if (tile < 0 || macro < 0) begin
+      unplaced_probes.push_back(path);
+      return -1;
+    end
+    return 8 * tile + macro;
+  endfunction
+
   // Tasks live in a class so that each call stays a call. Module tasks are inlined into the
   // calling process, which made the bench take minutes to compile.
   class oga_tb_env;
@@ -18,6 +47,7 @@ package oga_tb_env_pkg;
 
     oga_model model;
     int       error_count;
+    bit       check_accesses;
 
     // RANDOM NUMBERS
     int unsigned random_state;
@@ -443,6 +473,46 @@ package oga_tb_env_pkg;
       end
     endtask
 
+    // MACRO ACCESSES
+    // Counting restarts once the core is out of reset, because a reset drops commands already in the tile
+    // pipelines after some of their reads.
+    function void restart_access_counts();
+      for (int t = 0; t < 4; t++) begin
+        for (int m = 0; m < 8; m++) begin
+          probed_reads[t][m] = 0;
+          probed_writes[t][m] = 0;
+        end
+      end
+      model.clear_accesses();
+    endfunction
+
+    function void check_macro_accesses();
+      int reads;
+      int writes;
+      if (macro_probes != 32 || unplaced_probes.size() != 0) begin
+        report_error($sformatf("%0d macro probes with %0d unplaced, expected 32 placed", macro_probes,
+                               unplaced_probes.size()));
+        foreach (unplaced_probes[i]) begin
+          note($sformatf("unplaced probe %s", unplaced_probes[i]));
+        end
+        return;
+      end
+      reads = 0;
+      writes = 0;
+      for (int t = 0; t < 4; t++) begin
+        for (int m = 0; m < 8; m++) begin
+          if (probed_reads[t][m] != model.macro_reads[t][m] || probed_writes[t][m] != model.macro_writes[t][m]) begin
+            report_error($sformatf("tile %0d macro %0d: %0d reads and %0d writes, expected %0d and %0d", t, m,
+                                   probed_reads[t][m], probed_writes[t][m], model.macro_reads[t][m],
+                                   model.macro_writes[t][m]));
+          end
+          reads += probed_reads[t][m];
+          writes += probed_writes[t][m];
+        end
+      end
+      note($sformatf("macro accesses since the last core reset: %0d reads, %0d writes", reads, writes));
+    endfunction
+
     // BRING-UP
     task model_core_reset();
       model.core_reset();
@@ -490,6 +560,7 @@ package oga_tb_env_pkg;
       hold_reset_expectation_while_locking();
       poll(ADDR_PLL_STATUS, 32'h1, 32'h1, 400, "PLL lock");
       poll(ADDR_CORE_STATUS, 32'h1, 32'h0, 50, "core out of reset");
+      restart_access_counts();
       apb_check(ADDR_PLL_CONTROL, pll_control_value, 1'b0);
     endtask
 
@@ -708,6 +779,7 @@ package oga_tb_env_pkg;
 
     task after_core_reset();
       poll(ADDR_CORE_STATUS, 32'h1, 32'h0, 50, "core out of reset");
+      restart_access_counts();
     endtask
 
     task reconfigure();
@@ -1471,6 +1543,9 @@ package oga_tb_env_pkg;
       if (model.expected_beats.size() != 0) begin
         report_error($sformatf("%0d readout beats expected but never sent", model.expected_beats.size()));
       end
+      if (check_accesses) begin
+        check_macro_accesses();
+      end
       $display("test %s seed %0d: %0d words taken, %0d detections passed, %0d frames read out, %0d errors", test_name,
                seed, accepted_total, model.passed_count, frames_read, error_count);
       if (error_count == 0) begin
@@ -1521,6 +1596,7 @@ package oga_tb_env_pkg;
       void'($value$plusargs("test=%s", test_name));
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
+      check_accesses = $test$plusargs("macro_accesses");
       random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
       if (random_state == 0) begin
         random_state = 1;
