@@ -31,6 +31,11 @@ library (oga_pll_ff) {
   }
   default_operating_conditions : PVT_0P77V_0C;
 
+  lu_table_template (lock_load) {
+    variable_1 : total_output_net_capacitance;
+    index_1 ("1, 4, 16, 32");
+  }
+
   type (divider_bus) {
     base_type : array;
     data_type : bit;
@@ -76,17 +81,39 @@ library (oga_pll_ff) {
       related_power_pin : VDDPLL;
       related_ground_pin : VSS;
     }
+    /* The control pins meet a register on ref_clk inside the PLL. Its figures are those of an ASAP7 register
+       at this corner, rounded up. The reset and enable stop the loop at once, so only their release is checked. */
     pin (pll_reset) {
       direction : input;
       capacitance : 0.5;
       related_power_pin : VDDPLL;
       related_ground_pin : VSS;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : recovery_rising;
+        fall_constraint (scalar) { values ("15"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : removal_rising;
+        fall_constraint (scalar) { values ("10"); }
+      }
     }
     pin (pll_enable) {
       direction : input;
       capacitance : 0.5;
       related_power_pin : VDDPLL;
       related_ground_pin : VSS;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : recovery_rising;
+        rise_constraint (scalar) { values ("15"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : removal_rising;
+        rise_constraint (scalar) { values ("10"); }
+      }
     }
     bus (pll_divider) {
       bus_type : divider_bus;
@@ -94,12 +121,32 @@ library (oga_pll_ff) {
       capacitance : 0.5;
       related_power_pin : VDDPLL;
       related_ground_pin : VSS;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("15"); }
+        fall_constraint (scalar) { values ("15"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("10"); }
+        fall_constraint (scalar) { values ("10"); }
+      }
     }
     pin (pll_lock) {
       direction : output;
       max_capacitance : 20;
       related_power_pin : VDDPLL;
       related_ground_pin : VSS;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : rising_edge;
+        cell_rise (lock_load) { values ("40, 47, 68, 92"); }
+        cell_fall (lock_load) { values ("40, 47, 68, 92"); }
+        rise_transition (lock_load) { values ("16, 26, 55, 95"); }
+        fall_transition (lock_load) { values ("16, 26, 55, 95"); }
+      }
     }
   }
 }
