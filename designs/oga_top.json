@@ -47,7 +47,9 @@
       "+test=commit",
       "+test=pll",
       "+test=resets",
-      "+test=reset_lengths"
+      "+test=reset_lengths",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/specification.rst",
