@@ -91,3 +91,16 @@ names = ["config_address[0]", "config_address[1]", "detection_data[15]", "detect
   "detection_data[57]", "detection_data[58]", "detection_data[59]", "detection_data[60]",
   "detection_data[61]"]
 reason = "configuration addresses are word aligned, and bits 15 and 61:40 of the detection word are reserved and ignored"
+
+# MACRO ACCESS BENCH
+# The sign-off bench may not reach inside the design, so the count of macro accesses against the model runs here.
+[[extra_bench]]
+top = "oga_tb"
+files = ["rtl/oga_activity_timer.sv", "rtl/oga_apb_core_port.sv", "rtl/oga_apb_slave.sv", "rtl/oga_clock_mux.sv",
+  "rtl/oga_distribution.sv", "rtl/oga_event_sync.sv", "rtl/oga_interrupt.sv", "rtl/oga_pll_control.sv",
+  "rtl/oga_readout_fifo.sv", "rtl/oga_readout_merge.sv", "rtl/oga_reset_control.sv", "rtl/oga_reset_sync.sv",
+  "rtl/oga_sram_128x64.sv", "rtl/oga_sync.sv", "rtl/oga_tile.sv", "rtl/oga_tile_chain.sv", "rtl/oga_tile_kernel.sv",
+  "rtl/oga_tile_lane.sv", "rtl/oga_tile_slice.sv", "rtl/oga_top.sv", "tb/oga_model_pkg.sv", "tb/oga_tb_if.sv",
+  "tb/oga_tb_env_pkg.sv", "tb/oga_tb.sv", "tb/oga_macro_probe.sv"]
+plusargs = ["+test=edges +macro_accesses", "+test=frames +macro_accesses",
+  "+test=random +seed=3 +macro_accesses +verilator+rand+reset+2 +verilator+seed+37"]

@@ -65,3 +65,18 @@ load_ff = 10.0
 [[macro]]
 name = "oga_pll"
 model = ["models/oga_pll.sv"]
+
+# MACRO ACCESS BENCH
+# The sign-off bench may not reach inside the design, so the count of macro accesses against the model runs here.
+[[extra_bench]]
+top = "oga_tb"
+files = ["rtl/oga_activity_timer.sv", "rtl/oga_apb_core_port.sv", "rtl/oga_apb_slave.sv", "rtl/oga_clock_mux.sv",
+  "rtl/oga_distribution.sv", "rtl/oga_event_sync.sv", "rtl/oga_frontend.sv", "rtl/oga_frontend_config.sv",
+  "rtl/oga_frontend_control.sv", "rtl/oga_frontend_gate.sv", "rtl/oga_frontend_issue.sv",
+  "rtl/oga_frontend_nearest.sv", "rtl/oga_frontend_queue.sv", "rtl/oga_frontend_table.sv",
+  "rtl/oga_frontend_velocity.sv", "rtl/oga_interrupt.sv", "rtl/oga_pll_control.sv", "rtl/oga_readout_fifo.sv",
+  "rtl/oga_readout_merge.sv", "rtl/oga_reset_control.sv", "rtl/oga_reset_sync.sv", "rtl/oga_sync.sv",
+  "rtl/oga_top.sv", "tb/oga_model_pkg.sv", "tb/oga_tb_if.sv", "tb/oga_tb_env_pkg.sv", "tb/oga_tb.sv",
+  "tb/oga_macro_probe.sv"]
+plusargs = ["+test=edges +macro_accesses", "+test=frames +macro_accesses",
+  "+test=random +seed=3 +macro_accesses +verilator+rand+reset+2 +verilator+seed+37"]

@@ -119,3 +119,11 @@ scheme = "other"
 from = ["presetn", "rst_n"]
 modes = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, so in capture mode the tester holds both resets, and every clock is ref_clk or pclk from the tester"
+
+# MACRO ACCESS BENCH
+# The sign-off bench may not reach inside the design, so the count of macro accesses against the model runs here.
+[[extra_bench]]
+top = "oga_tb"
+files = ["tb/oga_model_pkg.sv", "tb/oga_tb_if.sv", "tb/oga_tb_env_pkg.sv", "tb/oga_tb.sv", "tb/oga_macro_probe.sv"]
+plusargs = ["+test=edges +macro_accesses", "+test=frames +macro_accesses",
+  "+test=random +seed=3 +macro_accesses +verilator+rand+reset+2 +verilator+seed+37"]
