@@ -162,6 +162,37 @@ Commit and apply
   queue into the gate. Every word counts, including an empty frame-end word and a malformed word. That word and all
   later ones use the new set. ``APPLIED_FRAME`` then holds the current frame number, and commit pending clears.
 
+Macro accesses
+--------------
+
+Each tile holds its share of the grid in eight ``fakeregfile_128x64`` macros, and a macro draws power only at an
+edge where its read or write enable is high. The specification's power plan and idle power target rest on the
+accesses below (Dolerite-OGA specification, sections Power grid and IR drop, and Clock gating and idle power).
+
+A tile command sampled at tile edge n reads its macros at edge n+1 and writes them at edge n+4, which are edges T1
+and T4 of the tile pipeline. A readout row read whose ``read_valid`` is sampled at edge n reads at edge n+1 and
+writes nothing.
+
+================  ====================  =============================  =============  ===================
+command           tiles                 macros read at T1              macros         bytes written
+                                                                       written at T4
+================  ====================  =============================  =============  ===================
+update row of     tile b' mod 4         those that hold a bin of       the same       the kernel bins'
+kernel beam b'                          r-2 to r+2 inside 0 to 255,    macros
+and centre bin r                        one or two
+sweep row         all four              all eight                      all eight      all
+clear row         all four              none                           all eight      all
+readout read      the tile of the row   all eight                      none           none
+================  ====================  =============================  =============  ===================
+
+A passing detection issues one update row for each of its kernel beams inside 0 to 127. No macro is enabled at
+any other edge, so every macro is idle while the engine waits. A sweep row writes back every lane, including those
+at or above its boundary, which keep their value. Each frame therefore gives every macro 128 reads and 128 writes
+for the sweep and, with readout enabled, 128 more reads. A clear gives every macro 128 writes.
+
+A core reset drops the commands in the tile pipelines, and a command cut by it may have read its macros without
+writing them.
+
 Where requests meet
 -------------------
 
