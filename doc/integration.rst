@@ -1,0 +1,341 @@
+Dolerite-OGA integration notes
+==============================
+
+Dolerite-OGA is delivered as one hard block, ``oga_top``, of 419.04 by 209.52 um in ASAP7. It contains the front
+end partition, four bank tiles, the readout merge, the APB registers and its own PLL, which turns a 100 MHz
+reference into the 1.1 GHz core clock. These notes give what the SoC team needs to place, supply, clock, time and
+test it. Ports and registers are described in the Dolerite-OGA interface document, and the function in the
+Dolerite-OGA specification.
+
+Unless stated otherwise, figures come from run ``top-eco-5`` (the top after its fifth ECO, with ``tile-eco-3`` and
+``frontend-eco-5``). Figures marked "hand-off" come from ``make handoff`` on those databases.
+
+Deliverables
+------------
+
+``make handoff`` builds every view from the committed sources and the final databases into ``build/handoff``.
+Each Liberty view is written in an OpenROAD session of its own, with the cells, partitions and PLL of that corner
+only.
+
+=============  =====================================================================================================
+level          files
+=============  =====================================================================================================
+``oga_top``    GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode (func, shift,
+               capture), pin list (``oga_top_pins.csv``)
+partitions     abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, functional SDC as read on the final database
+               (the port budgets), pin list
+``oga_pll``    LEF, Liberty at SS, TT and FF, behavioural model
+reports        flat timing of every mode at SS and FF (``flat_timing``), idle and workload power (``power``),
+               ``SOURCES`` (commit and checksums of the databases), ``MANIFEST`` (every file with its size)
+=============  =====================================================================================================
+
+The database of each level can be named on the command line (``HANDOFF_TOP_ODB``, ``HANDOFF_TILE_ODB``,
+``HANDOFF_FRONTEND_ODB``). By default the top comes from the ``eco_functional`` variant (``HANDOFF_TOP_VARIANT``)
+and the partitions from ``eco``. A missing input stops the target.
+
+Pins
+----
+
+Signal pins sit on M4 on the west and east edges and on M5 on the north and south edges. Positions are the pin
+centres in die coordinates, with the origin at the south-west corner.
+
+=======  ==============================================================  ==============================
+edge     pins                                                            position (um)
+=======  ==============================================================  ==============================
+west     ``detection_valid``, ``detection_ready``, ``clk_out_west``,     y 102.6 to 109.0
+         ``detection_data[63:0]``
+east     ``readout_ready``, ``readout_valid``, ``readout_last``,         y 92.3 to 117.1
+         ``clk_out_east``, ``readout_data[255:0]``
+south    ``ref_clk``                                                     x 33.6, east of the PLL halo
+south    ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``irq``            x 40.5 to 95.8
+north    ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``       see Scan pins below
+=======  ==============================================================  ==============================
+
+The hand-off's ``oga_top_pins.csv`` lists every pin and bump with its edge, layer and centre, as read from the
+database it was built from. It is the reference where this table and a later build differ.
+
+Clocks
+------
+
+=================  ==========  ========================================================================
+clock              frequency   source and use
+=================  ==========  ========================================================================
+``ref_clk``        100 MHz     input, the PLL's reference; clocks the core in test mode
+``pclk``           200 MHz     input, APB; asynchronous to ``ref_clk`` and the core clock
+``clk_core``       1.1 GHz     PLL output (``ref_clk`` times ``pll_divider``), root of the core tree
+``clk_out_west``   1.1 GHz     ``clk_core`` after the clock mux, ungated, for the radar DSP
+``clk_out_east``   1.1 GHz     ``clk_core`` after the clock mux, ungated, for the readout consumer
+=================  ==========  ========================================================================
+
+The DSP must run the detection link, and the consumer the readout link, on the forwarded clock of its own edge,
+since the core clock is made inside the block. The transition of ``ref_clk`` at the PLL pin must stay within
+40 ps, and was 12.3 ps at SS and 6.5 ps at FF with the SDC's port driver. Uncertainty is 27 ps for setup and 8 ps
+for hold on every clock.
+
+The forwarded clocks leave their pins later than the core registers see the clock. Arrivals are from the PLL's
+output pin, early and late with the 5% derates (hand-off views on ``top-eco-5``), against the mean arrival at the
+port registers that sign-off measured:
+
+======  ===========================  ====================  ====================
+corner  mean port-register arrival   ``clk_out_west``      ``clk_out_east``
+======  ===========================  ====================  ====================
+SS      657 ps                       790 to 893 ps         764 to 867 ps
+TT      486 ps                       591 to 668 ps         573 to 649 ps
+FF      391 ps                       480 to 542 ps         466 to 526 ps
+======  ===========================  ====================  ====================
+
+Port budgets
+------------
+
+Each link is split at the block's pins. The budget is the time that the SoC side may take, counted from the mean
+clock arrival at the block's port registers, not from a clock pin.
+
+=============================  =========  ==================  ========
+ports                          clock      max (ps)            min (ps)
+=============================  =========  ==================  ========
+``detection_valid``, data      clk_core   380                 0
+``detection_ready``            clk_core   380                 0
+``readout_ready``              clk_core   450                 0
+``readout_*`` outputs          clk_core   450                 0
+``apb_*``, ``irq``             pclk       2,200               0
+``scan_in``, ``scan_out``      chain's    half its period     0
+=============================  =========  ==================  ========
+
+An input delay is the latest time after that edge at which the signal may reach the pin, and an output delay is
+the time left to the SoC before the next edge. The SDC written for each mode states each budget against a named
+reference register, whose arrival is the mean at that corner.
+
+Since the forwarded clocks arrive later than the mean, the partners gain or lose that difference:
+
+* The DSP launches later than the block's reference edge, so its clock-to-output, its wires and its own tree must
+  fit in 380 ps less the lateness of ``clk_out_west`` at its pin (up to 236 ps at SS). Hold at the block's inputs
+  gains the same amount.
+* The consumer captures later than the reference edge, which adds the lateness of ``clk_out_east`` to its setup
+  share. The block promises only that its outputs change no earlier than the reference edge (min 0), so the
+  consumer's hold must be met with that lateness and its own tree counted against it.
+
+Reset and PLL sequence
+----------------------
+
+The PLL must be in reset whenever its divider or enable changes. The block enforces this: ``PLL_CONTROL`` takes a
+new enable or divider only while its ``pll_reset`` bit was 1 before the write.
+
+1. At power-on, hold ``presetn`` and ``rst_n`` low together for at least 20 ns with ``ref_clk`` and ``pclk``
+   running. The overlap resets ``PLL_CONTROL`` to ``pll_reset`` 1, ``pll_enable`` 0 and ``pll_divider`` 11.
+2. Release both resets. The core stays in reset while the PLL is not locked.
+3. Write ``PLL_CONTROL`` with ``pll_reset`` 1, the enable set and the divider (11 for 1.1 GHz from 100 MHz).
+4. Write ``PLL_CONTROL`` again with the same enable and divider and ``pll_reset`` 0.
+5. Poll ``PLL_STATUS`` until lock reads 1. The behavioural model locks 64 reference periods (640 ns) after the
+   release. The PLL's own lock time is not in the views.
+6. The core reset ends eight ``clk_core`` edges after lock, when ``rst_n`` is high and ``CORE_RESET`` is 0.
+   ``CORE_STATUS`` bit 0 reads 0 from then on.
+
+To change the divider, write ``pll_reset`` 1 first and repeat from step 3. Lock loss sets the lock-lost interrupt
+bit and puts the core into reset.
+
+Supplies and bumps
+------------------
+
+The block has three supplies, each on its own bumps at the top of an M8 and M9 mesh. The core bumps lie on a
+40 um grid with VDD and VSS alternating, as 20 um pads over the M9 straps of their net.
+
+========  =======  ===============================================================  ===========================
+net       voltage  bumps                                                            static drop (levels added)
+========  =======  ===============================================================  ===========================
+VDD       0.7 V    24 pads of 20 um on the core grid                                1.46% (top 1.13%, tile)
+VSS       0 V      25 pads of 20 um on the core grid, one 16 um pad over the PLL    1.77% (top 1.48%, tile)
+VDDPLL    0.7 V    one 16 um pad over the PLL's own straps                          0.58%
+========  =======  ===============================================================  ===========================
+
+Bump positions are in ``oga_top_pins.csv`` (edge ``bump``). The drop is limited to 2% per rail from the bumps,
+which the analysis holds at the nominal voltage. Any drop ahead of the bumps, in the package and the SoC's grid,
+comes on top of it. Within the 2%, the block leaves 0.54% on VDD, 0.23% on VSS and 1.42% on VDDPLL. The block's
+share of the 2% is 1.5% at the top and 0.5% in each partition.
+
+Views
+-----
+
+Every view is written from the final databases. Where a figure rests on an abstract or on the typical-only model
+of the grid SRAM, it is an estimate.
+
+* The top's Liberty views are written from the routed top in functional mode, with the partitions by their
+  Liberty views, and are therefore estimates. They carry the APB interface, ``irq`` and ``scan_out[15]`` against
+  ``pclk``, and the resets' setup to ``pclk``. They do not carry the detection and readout links, because
+  ``clk_core`` starts inside the PLL, and their ``clk_out_west`` and ``clk_out_east`` arcs name the port itself
+  as the clock. The links must be timed with the SDC.
+* The top's LEF abstract obstructs every layer that the block uses over its whole area. Its pins are the signal
+  pins above and the M9 bump pads of VDD, VSS and VDDPLL.
+* The SDC of each mode is the block's own, as read on the final database with the tree built. Clocks are
+  propagated and every budget names its reference register.
+* ASAP7 has one set of extraction rules, so the three SPEF files of the top are one extraction. It includes via
+  resistance.
+* The netlists leave out taps, fill and decaps, which have no timing view.
+* The GDS holds the partitions' layout. The PLL and the grid SRAM (``fakeregfile_128x64``) have none and are left
+  as empty cells, so the SoC must merge the PLL's own layout. LVS was run with the PLL as a black box.
+* A partition's Liberty view gives each pin only the capacitance of the first cell inside, and the front end's
+  view has about 30 ps less clock insertion at FF than flat timing finds (see View and flat timing below).
+* The grid SRAM has a typical view only. The tile's constraints derate it by 10% instead of 5%, so every tile
+  figure that passes through it is an estimate.
+
+How the views carry the PLL
+---------------------------
+
+The PLL's LEF, Liberty and model are written by the project, and its timing figures are estimates.
+
+===================================  ==========================================================================
+figure                               carried by
+===================================  ==========================================================================
+24 by 24 um                          LEF size, Liberty area 576 um2
+pins on the north side               LEF pins on M5 along the north edge, ``ref_clk`` and ``clk_out`` east of
+                                     the control pins
+4 um halo, no cells, no M1 to M4     LEF obstructions cover M1 to M4 over the macro. The halo is the top
+                                     layout's (a placement blockage and M1 to M4 obstructions around the PLL)
+no core straps over it               the top's grid gives the PLL and its halo a grid of their own
+3 mA at 0.7 V from its own bump      Liberty leakage of 2.1 mW on ``VDDPLL``, the ``VDDPLL`` and VSS pads over
+                                     the PLL's straps
+100 MHz in, 1.1 GHz out              SDC clocks on the ``ref_clk`` port and the ``clk_out`` pin, the model's
+                                     multiplication by ``pll_divider``, 40 ps maximum transition on ``ref_clk``
+control pins and lock                Liberty recovery and removal on ``pll_reset`` and ``pll_enable``, setup
+                                     and hold on ``pll_divider``, all against ``ref_clk``, and a clock-to-output
+                                     arc from ``ref_clk`` to ``pll_lock``
+===================================  ==========================================================================
+
+The control pins are driven by the ``PLL_CONTROL`` register on ``pclk``, which is asynchronous to ``ref_clk``.
+The SDC bounds these wires to one ``pclk`` period and the lock wire to one core period, with no hold check.
+``tests/pll_views`` checks that every corner's view gives these pins the same arcs, and that each pin carries a
+path with slack on the routed top.
+
+The 27 ps setup uncertainty holds the PLL's period jitter as follows. A setup check launches on one edge and
+captures on the next, so a period shortened by jitter comes straight off the path's time.
+
+==============================================================  ======
+item                                                            ps
+==============================================================  ======
+PLL period jitter (a period up to 15 ps short of 909 ps)        15
+variation of the clock tree                                     12
+setup uncertainty                                               27
+==============================================================  ======
+
+The two terms are added rather than combined as a root sum of squares, which would give 19 ps, so the jitter is
+covered even where the tree variation is at its worst in the same cycle. The jitter is 1.7% of the period. A hold
+check compares one edge with itself, so jitter does not enter it. The views carry no jitter, and it enters timing
+only through this uncertainty. The forwarded clocks carry the same jitter to the DSP and the consumer.
+
+View and flat timing
+--------------------
+
+The top's sign-off times the partitions by their Liberty views. Flat timing (``tests/flat_sta``) reads every
+level's netlist and extraction together. The table gives the worst port paths of flat timing, with the committed
+constraints, and the same paths timed by views. Two sets of views are compared: those that ``top-eco-5`` was
+signed off with, written by the flow's abstract step, and the hand-off's, written from the same extraction as flat
+timing, which adds via resistance. All figures are from the hand-off on ``top-eco-5``, except the first views
+column, which is from the sign-off views.
+
+=================  =========================================  ================  ================  ======
+check              path                                       sign-off views    hand-off views    flat
+=================  =========================================  ================  ================  ======
+func, SS, setup    ``u_tile3`` chain end to ``scan_out[7]``   +3.8              -90.9             -136.2
+func, SS, setup    ``u_tile1`` chain end to ``scan_out[2]``   +30.9             -113.0            -88.2
+func, SS, setup    ``detection_valid`` to the front end's     +12.6             -57.5             -85.2
+                   queue gate
+func, FF, hold     ``detection_data[21]`` to the front        +21.6             -14.6             -25.0
+                   end's queue
+shift, FF, hold    ``detection_data[21]`` to the front        no path           no path           -35.0
+                   end's queue
+=================  =========================================  ================  ================  ======
+
+The views give a partition's pin only the capacitance of the first cell inside, and are written in functional
+mode, so the test modes do not time a path that ends inside a partition's input. The hand-off's views come much
+closer to flat timing than the sign-off views, and with them the top misses setup at SS by up to 113 ps, so the
+SoC should time the block with the hand-off's views or flat.
+
+Scan
+----
+
+The block has 16 scan chains, each within one clock domain. The test modes need no PLL: with ``test_mode`` high
+the clock mux selects ``ref_clk``, the PLL is held in reset, and ``rst_n`` and ``presetn`` drive the resets
+straight through the synchronizers. Shift and capture run every clock at 100 MHz (10 ns).
+
+=========  ===============  ================  ===================
+mode       ``test_mode``    ``scan_enable``   clocks
+=========  ===============  ================  ===================
+func       0                0                 as above
+shift      1                1                 all 10 ns
+capture    1                0                 all 10 ns
+=========  ===============  ================  ===================
+
+Chain lengths are those that ``tests/scan`` shifted through the final netlists. A chain marked inverting returns its
+data inverted at ``scan_out``, since ASAP7's scan flop has only an inverted output.
+
+==========  ==============================  ========  ===========
+chain       partition and clock             flops     inverting
+==========  ==============================  ========  ===========
+0, 1        ``u_tile0``, clk_core           1,747     yes
+2, 3        ``u_tile1``, clk_core           1,747     yes
+4, 5        ``u_tile2``, clk_core           1,747     yes
+6           ``u_tile3``, clk_core           1,747     yes
+7           ``u_tile3``, clk_core           1,746     no
+8 to 11     ``u_frontend``, clk_core        1,745     yes
+12          ``u_frontend``, clk_core        1,744     no
+13          ``u_frontend``, clk_core        1,745     yes
+14          ``u_frontend``, clk_core        1,744     no
+15          top, pclk                       101       yes
+==========  ==============================  ========  ===========
+
+Each ``clk_core`` chain starts with flops of the top and continues through its partition.
+
+Scan pins
+~~~~~~~~~
+
+In ``top-eco-5`` every scan pin, ``test_mode`` and ``scan_enable`` sit on the north edge (x 7.2 to 136.5 um).
+The next build moves each chain's pins next to the partition that it serves: the north tiles' chains on the north
+edge above them, the south tiles' chains on the south edge east of the PLL and the APB pins, and the front end's
+in the west column. The table below is to be filled from that build's pin list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - partition
+     - edge
+     - position (um)
+   * - 0 to 3
+     - ``u_tile0``, ``u_tile1``
+     - north
+     - TO BE FILLED
+   * - 4 to 7
+     - ``u_tile2``, ``u_tile3``
+     - south
+     - TO BE FILLED
+   * - 8 to 14
+     - ``u_frontend``
+     - TO BE FILLED
+     - TO BE FILLED
+   * - 15, ``test_mode``, ``scan_enable``
+     - top
+     - TO BE FILLED
+     - TO BE FILLED
+
+Open items
+----------
+
+The first five stand in the project's pending list with their figures. The others were found while the
+hand-off was built.
+
+* ``top-eco-5`` is OPEN on setup of -35.4 ps on one scan input path (``scan_in[1]`` to a readout slot flop across
+  the die), hold of -3.3 ps on one scan hop, five slews over 320 ps at SS and a port-register skew of 84.8 ps
+  against 45.45 ps. A second ECO round and chain heads near their pins are the fixes.
+* The top's levels item waits for the tile's own run, which is OPEN on its control mutant bar (13 of 20 caught
+  against 14).
+* Flat timing fails where the partitions' views differ from their netlists, on the scan outputs of the tiles'
+  chains in functional mode and on hold into the front end's input queue (see View and flat timing).
+* ``readout_last`` is not qualified by the readout port's reset stage, so after a core reset request it can stay
+  high while ``readout_valid`` is low. No beat moves, and an ECO is to fix it.
+* The top's equivalence and RTL checks report the 15 partition scan inputs that the top's scan stitch rewires. The
+  scan shift simulation through every chain covers them.
+* With the hand-off's partition views, the top's own timing misses setup at SS by up to 113 ps on the tiles'
+  chain ends at ``scan_out`` and by 57.5 ps on ``detection_valid`` (View and flat timing). ``top-eco-5`` was signed
+  off on the earlier views.
+* The scan pins move in the next build (Scan pins above).
+* The PLL's timing figures, lock time and jitter are the project's estimates until the PLL's own views replace
+  them.
