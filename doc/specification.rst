@@ -349,9 +349,20 @@ top pclk    1            ``scan_in[15]``
 
 The chain counts follow from the flop counts of the first placement: about 2,980 flops in each tile, 11,090 in the
 front end and 2,900 ``clk_core`` flops in the top, 26,000 in all or about 1,740 per chain. Two chains per tile give
-1,492 flops each and seven in the front end give about 1,585. The top's own ``clk_core`` flops are stitched at the
-heads of the 15 partition chains, about 250 onto each tile chain and 150 onto each front-end chain, which brings
-every chain to within a few percent of the mean.
+1,492 flops each and seven in the front end give about 1,592. The top's own ``clk_core`` flops are stitched at the
+tails of the 15 partition chains, between the partition's ``scan_out`` pin and the top port, up to 256 onto each
+tile chain and 156 onto each front-end chain, which brings every chain to within a few percent of the mean. Each
+top flop joins the nearest chain tail that has room. Every partition ``scan_in`` pin therefore stays on its own top
+port, as in the RTL, and only top ports change.
+
+Each chain's pins sit next to the partition that it runs through: the north tiles' chains on the north edge above
+them, the south tiles' chains on the south edge below them, and the front end's chains, ``test_mode`` and
+``scan_enable`` on the north edge of the west column. The ``pclk`` chain's pins sit among the APB pins.
+
+The scan ports carry data only while the tester shifts, with ``ref_clk`` through the clock mux and ``pclk``, so they
+are timed in the shift and capture modes at the 10 ns test period, half of it outside. In the functional mode
+``scan_enable`` is held low, nothing that enters at ``scan_in`` is captured, and ``scan_out`` shows no functional
+data, so the inputs are held low by case analysis and the outputs' paths are false.
 
 Flops are swapped for SDFH scan flops and stitched by location after global placement by our own database
 script. Clock gates take ``scan_enable`` on their test pin in the partitions and ``test_mode`` at the root. No chain
@@ -364,7 +375,8 @@ The top is twice as wide as it is tall, 419 by 210 um.
 
 * The west column holds the front end, centred on the die's mid height with its west edge at the detection pins.
   Below it on the south edge sit the PLL, with ``ref_clk`` beside it, and the APB bridge, registers, clock mux, root
-  gates and reset synchronizers. The test pins are on the north edge of this column.
+  gates and reset synchronizers. The test pins and the front end's scan pins are on the north edge of this
+  column, and each tile's scan pins on the die edge next to that tile.
 * The tiles stand in two rows and two columns east of it. ``u_tile0`` is north-west, ``u_tile1`` north-east,
   ``u_tile2`` south-west and ``u_tile3`` south-east. The north tiles are placed in R0 and the south tiles in MX, so
   every tile has its macros on the die's outer edge and its lanes toward the mid channel.
@@ -384,7 +396,10 @@ The front end puts the queue and gate at the west, the tables in the middle, and
 pins on the east edge at the mid channel. The configuration pins are on its south edge.
 
 Each level's core is sized from its synthesis for the target utilization, 54% in the tile and 60% in the front
-end, counting cells, taps and macros over the core, with 0.073 um2 added per flop for the scan swap.
+end, counting cells, taps and macros over the core, with 0.073 um2 added per flop for the scan swap. Placement
+then resizes and buffers cells before it is measured, which added 1.3 points in the front end, so the targets
+script accepts a placed utilization within 3 points of the target. The outline cannot grow to absorb this,
+because the die-area goals below are set from these same outlines.
 
 .. list-table::
    :header-rows: 1
@@ -406,9 +421,10 @@ end, counting cells, taps and macros over the core, with 0.073 um2 added per flo
      - 416.88 x 207.36
      - the height from two tile rows, a 10 um mid channel and 5 um edges, and the width twice the height
 
-At the top, the west column holds the front end (133.49 um) with a 10 um channel to the tiles, whose two columns
-take 2 x 118.26 + 10 um, and the east column is 24 um wide. These add up to the die width of 419.04 um with 5 um
-edges, so no channel is wider than 10 um. The plan's first cut (340 by 170 um, a front end of 74 by 92 um) was
+At the top, a 5 um edge and the front end (133.49 um) make the west column, with a 10 um channel to the tiles,
+whose two columns take 2 x 118.26 + 10 um. The east column takes the last 24 um, its 5 um edge included. These
+add up to 419.01 um, and the built die is 419.04 um wide because the macros snap to the placement grid (the front
+end stands at x = 5.04 um and the first tile 9.99 um east of it), so no channel is wider than 10 um. The plan's first cut (340 by 170 um, a front end of 74 by 92 um) was
 smaller because the front end has about twice the cells that the plan expected.
 
 These outlines give each level's die area, which sign-off reports as ``die_area_um2``. As goals they read:
@@ -417,15 +433,15 @@ These outlines give each level's die area, which sign-off reports as ``die_area_
 
    [[goal]]                      # oga_tile
    figure = "die_area_um2"
-   max = 11176
+   max = 11180
 
    [[goal]]                      # oga_frontend
    figure = "die_area_um2"
-   max = 11930
+   max = 11935
 
    [[goal]]                      # oga_top
    figure = "die_area_um2"
-   max = 87797
+   max = 87800
 
 Power grid and IR drop
 ----------------------

@@ -21,9 +21,15 @@ read_db $::env(RESULTS_DIR)/$source.odb
 source $::env(ROOT_DIR)/flow/set_rc.tcl
 set stage [string index $source 0]
 if {$stage >= 6} {
-  # The extraction rules hold one corner, so every view gets the same wires.
+  # The extraction rules hold one corner, so every view gets the same wires. The timer uses extracted wires
+  # only once they are read back as SPEF: without that, the views had no wire delay at all, and the front
+  # end's clock arrived 35 ps earlier at FF than in flat timing.
+  source $::env(ROOT_DIR)/flow/via_resistance.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $output/${design}_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -120,6 +120,11 @@ if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
   source $::env(ROOT_DIR)/flow/scan_reorder.tcl
 }
 
+# PORT REGISTERS
+if {[info exists ::env(TREE_PORT_WINDOW)] && $::env(TREE_PORT_WINDOW) ne ""} {
+  source $::env(ROOT_DIR)/flow/cts_port_registers.tcl
+}
+
 # Snapshot before repair, for restarts and path reading.
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc

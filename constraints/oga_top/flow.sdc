@@ -6,6 +6,7 @@ source constraints/oga_top/clocks.sdc
 set_clock_groups -logically_exclusive -group {clk_core clk_out_west clk_out_east} -group ref_clk
 
 source constraints/oga_top/ports.sdc
+source constraints/oga_top/scan_ports.sdc
 
 # With test_mode free, ref_clk also clocks the core registers that cross to pclk. Same bound as for clk_core.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks ref_clk]

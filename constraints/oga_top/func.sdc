@@ -4,4 +4,12 @@ source constraints/oga_top/clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
 
+# With scan_enable low nothing that enters at scan_in is captured, so the scan inputs are held low too.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
 source constraints/oga_top/ports.sdc
+
+# scan_out shows no functional data, so its paths are false here. The port still has a reference for the timer,
+# and is timed at the test clock in the shift and capture modes.
+set_output_delay 0 {*}$core_outside [get_ports {scan_out[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

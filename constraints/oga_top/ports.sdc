@@ -29,25 +29,7 @@ set_input_delay -min 0 {*}$apb_outside [get_ports {apb_psel apb_penable apb_pwri
 set_output_delay -max 2200 {*}$apb_outside [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 set_output_delay -min 0 {*}$apb_outside [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 
-# SCAN
-# Scan ports join the tester's registers, so each side gets half the period.
-set core_scan_in {}
-set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
-  lappend core_scan_in "scan_in\[$chain\]"
-  lappend core_scan_out "scan_out\[$chain\]"
-}
-set_input_delay -max [expr {0.5 * $core_period}] {*}$core_outside [get_ports $core_scan_in]
-set_input_delay -min 0 {*}$core_outside [get_ports $core_scan_in]
-set_output_delay -max [expr {0.5 * $core_period}] {*}$core_outside [get_ports $core_scan_out]
-set_output_delay -min 0 {*}$core_outside [get_ports $core_scan_out]
-
-# The last chain holds the pclk flops, so its ports move to pclk.
 set pclk_period [get_property [get_clocks pclk] period]
-set_input_delay -max [expr {0.5 * $pclk_period}] {*}$apb_outside [get_ports {scan_in[15]}]
-set_input_delay -min 0 {*}$apb_outside [get_ports {scan_in[15]}]
-set_output_delay -max [expr {0.5 * $pclk_period}] {*}$apb_outside [get_ports {scan_out[15]}]
-set_output_delay -min 0 {*}$apb_outside [get_ports {scan_out[15]}]
 
 # APB CROSSING AND EVENTS
 # Toggle synchronizers carry the APB request into the core and the acknowledge and events back, with the

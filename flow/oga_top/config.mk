@@ -34,6 +34,10 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 # The top stitches its own chains by clock domain, before the ports are buffered.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT_DIR)/flow/oga_top/scan_stitch.tcl
+# A tile chain holds 1,492 flops and a front-end chain 1,592, so these shares of the top's 3,111 core flops
+# bring every chain to about 1,746.
+export TOP_SCAN_TILE_SHARE = 256
+export TOP_SCAN_FRONTEND_SHARE = 156
 export POST_GLOBAL_PLACE_TCL =
 export PLACE_DENSITY = 0.55
 
@@ -50,6 +54,11 @@ export TREE_PARTITION_BUFFER = BUFx24_ASAP7_75t_L
 # saw 61.3 ps of clock slew at TT (top-eco-4).
 export TREE_LEAF_REACH = 20
 export TREE_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+# Port registers are held within 20 ps of the mean arrival at the tree stage (cts_port_registers.tcl), which
+# leaves the rest of sign-off's 45.45 ps window for routing.
+export TREE_PORT_WINDOW = 20
+export TREE_PORT_CLOCKS = clk_core
+export TREE_PORT_IGNORE = scan_.*|test_mode|rst_n|presetn
 export ECO_CLOCK_REPAIR = 1
 # The ECO's routing moves every wire, and eleven long distribution nets of top-eco-4 ended up to 56 ps over the
 # slew limit after a repair with 5% in hand, so the top repairs slew with 20%.

@@ -46,26 +46,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CHAIN HEADS
-# The top's core flops go at the heads of the 15 partition chains, between scan_in[k] and the partition's own
-# scan input, in shares of 250 for a tile chain and 150 for a front-end chain. Each share takes the free flops
-# nearest its partition pin, and runs from the farthest one back to the pin by nearest neighbour.
+# CHAIN TAILS
+# The top's core flops follow the 15 partition chains, between the partition's scan output and scan_out[k], so
+# every partition scan pin keeps its own top port. A tile chain takes up to TOP_SCAN_TILE_SHARE flops and a
+# front-end chain up to TOP_SCAN_FRONTEND_SHARE, which evens out the chain lengths. Flops go to the nearest tail
+# that has room, and each tail runs from the partition pin by nearest neighbour.
 proc chain_order {flops x y} {
-  set remaining [lsort -integer -decreasing -index 0 [lmap flop $flops {
-    list [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}] {*}$flop}]]
+  set remaining $flops
   set order {}
-  set current [lindex $remaining 0]
-  set remaining [lrange $remaining 1 end]
-  while {1} {
-    lappend order [lindex $current 1]
-    if {![llength $remaining]} {
-      break
-    }
+  while {[llength $remaining]} {
     set best 0
     set best_distance -1
     set index 0
     foreach flop $remaining {
-      set distance [expr {abs([lindex $flop 2] - [lindex $current 2]) + abs([lindex $flop 3] - [lindex $current 3])}]
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set best $index
         set best_distance $distance
@@ -74,6 +68,9 @@ proc chain_order {flops x y} {
     }
     set current [lindex $remaining $best]
     set remaining [lreplace $remaining $best $best]
+    lappend order [lindex $current 0]
+    set x [lindex $current 1]
+    set y [lindex $current 2]
   }
   return $order
 }
@@ -92,46 +89,61 @@ proc connect_chain {order first_net} {
   return $previous
 }
 
-set heads {}
-set total_weight 0
+set tails {}
+set room 0
 for {set chain 0} {$chain < 15} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set head ""
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set head $iterm
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  set tail ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+        set tail $iterm
+      }
     }
   }
-  if {$head eq ""} {
-    utl::error FLW 943 "scan_in\[$chain\] reaches no partition."
+  if {$tail eq ""} {
+    utl::error FLW 943 "scan_out\[$chain\] is not driven by a partition."
   }
-  set weight [expr {[[[$head getInst] getMaster] getName] eq "oga_tile" ? 250 : 150}]
-  lappend heads [list $chain $net $head $weight]
-  incr total_weight $weight
+  set share [expr {[[[$tail getInst] getMaster] getName] eq "oga_tile" ? $::env(TOP_SCAN_TILE_SHARE) \
+    : $::env(TOP_SCAN_FRONTEND_SHARE)}]
+  set box [$tail getBBox]
+  lappend tails [list $chain $port $net $tail [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict set capacity $chain $share
+  dict set taken $chain {}
+  incr room $share
+}
+if {$room < [llength $core_flops]} {
+  utl::error FLW 944 "The chain tails hold $room flops, fewer than the [llength $core_flops] core flops."
+}
+
+set pairs {}
+foreach flop $core_flops {
+  lassign $flop inst x y
+  foreach entry $tails {
+    lassign $entry chain port net tail tx ty
+    lappend pairs [list [expr {abs($x - $tx) + abs($y - $ty)}] $chain $flop]
+  }
+}
+set placed {}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance chain flop
+  set name [[lindex $flop 0] getName]
+  if {[dict exists $placed $name] || [dict get $capacity $chain] == 0} continue
+  dict set placed $name 1
+  dict incr capacity $chain -1
+  dict lappend taken $chain $flop
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set free $core_flops
-set left [llength $core_flops]
-set weight_left $total_weight
-foreach entry $heads {
-  lassign $entry chain net head weight
-  set pin_box [$head getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set share [expr {round(double($left) * $weight / $weight_left)}]
-  set free [lsort -integer -index 0 [lmap flop $free {
-    list [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}] {*}$flop}]]
-  set taken [lmap flop [lrange $free 0 [expr {$share - 1}]] {lrange $flop 1 end}]
-  set free [lmap flop [lrange $free $share end] {lrange $flop 1 end}]
-  incr left -$share
-  incr weight_left -$weight
-
-  set order [chain_order $taken $x $y]
+foreach entry $tails {
+  lassign $entry chain port net tail x y
+  set order [chain_order [dict get $taken $chain] $x $y]
+  $port disconnect
   set last [connect_chain $order $net]
-  $head disconnect
-  $head connect $last
-  puts $report "chain $chain head [llength $order] into [[$head getInst] getName]/[[$head getMTerm] getName]"
+  $port connect $last
+  puts $report "chain $chain tail [llength $order] from [[$tail getInst] getName]/[[$tail getMTerm] getName]"
   foreach inst $order {
     puts $report "  [$inst getName]"
   }
@@ -173,4 +185,4 @@ foreach inst $order {
   puts $report "  [$inst getName]"
 }
 close $report
-utl::info FLW 942 "Stitched [llength $core_flops] core flops at the heads of chains 0 to 14 and [llength $pclk_flops] pclk flops into chain 15."
+utl::info FLW 942 "Stitched [llength $core_flops] core flops at the tails of chains 0 to 14 and [llength $pclk_flops] pclk flops into chain 15."
