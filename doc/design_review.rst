@@ -145,3 +145,57 @@ at full ready. One fault was shown, which predates the change. RTL was frozen be
      - minor
      - Not fixed: ``readout_last`` ANDed with the stage, as an ECO on the frozen design. No beat moves, since valid is low.
      - open; the bench judges ``readout_last`` only with valid high
+
+Review of the scan ports and chain tails
+----------------------------------------
+
+The change that puts each chain's pins next to its partition, moves the top's ``clk_core`` flops to the chain
+tails and times the scan ports only in the test modes was read by a reviewer with no part in it. The reviewer read
+the Scan and Floorplan sections, the top's constraints, pin and stitch scripts, its flow settings, the RTL port
+list and the top's sign-off configuration, and worked a shift through chain 1, capture, the functional mode with
+``scan_in`` left floating, and the shares against the flop counts. Checks were run on the top's placed and
+clock-tree databases of the first build after the change. An early sign-off run on the placed top found every scan
+port constrained in all three modes. Timing of the tree database in shift mode used placement parasitics, with
+``test_mode`` and ``scan_enable`` left free and the clock mux's PLL input held low, because OpenSTA passes no edge
+through a clock gate whose test enable is held high. The project's chain trace read the tree database's netlist
+with both partitions' final netlists.
+
+Nothing was shown against the timing. A shift through chain 1 enters at ``scan_in[1]`` on the north edge above
+``u_tile0``, passes its 1,492 flops, leaves at ``u_tile0/scan_out[1]`` into 256 top flops headed by
+``u_readout_merge.read_row[1]`` and reaches ``scan_out[1]`` above the tile, 1,748 shifts in all. The stitch gave
+chains of 1,716 to 1,748 flops (1.8% spread) and left out only the 34 synchronizer flops. In shift mode at FF the
+scan inputs held by at least 47 ps, the scan outputs by 24 ps and the hops from partition to tail by 4.4 ps, and
+setup kept more than 4.6 ns. Chain 15 is timed on ``pclk`` and held by 5.4 ps at ``scan_in[15]``. In the
+functional mode ``scan_in`` reaches only scan inputs of flops whose enable is low, so a floating input is never
+captured, and ``scan_out`` feeds no functional logic. ``scan_enable`` is timed in no mode. With an input delay of
+its own it reached the last top flop 2.2 ns after its pin at SS, well inside the 10 ns test period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Every netlist written from the stitched top shorts the chain tails. The stitch moves ``scan_out[k]`` off its net but leaves that net its old name, and write_verilog prints it as the port bit. In the netlist that sign-off wrote from the placed top, ``u_tile0`` drives ``scan_out[1]``, ``u_readout_merge.read_row[1]`` takes its SI from ``scan_out[1]``, and ``assign scan_out[1] = \scan_out[1]988`` drives the same port from the chain's output buffer. The chain trace on the tree database stops on every chain 0 to 14 with a fork after the partition's last flop and finds 3,108 top flops on no chain. The database itself is connected correctly, so timing on it passes.
+     - major
+     - Rename the partition's tail net in the stitch once the port has left it (for example ``u_tile0_scan_out_1``)
+     - scan shift simulation on the placed top and on the final netlists, which fails now
+   * - T2
+     - Sign-off still budgets ``scan_*`` at 0.454 ns, half the core period, with the comment that scan ports split the core period. The specification now gives the tester half the 10 ns test period. A scan SDC with 0.5 ns outside would pass sign-off.
+     - minor
+     - 5.0 ns for input and output in the ``scan_*`` entry, and its comment rewritten
+     - sign-off sdc check in shift and capture
+   * - T3
+     - The Scan section counts 2,900 top ``clk_core`` flops and 11,090 in the front end. The stitch took 3,108 top flops (8 x 256 + 6 x 156 + 124), and the front end's chains hold 7 x 1,592 = 11,144. With 2,900 top flops the shares would leave 240 of their 3,140 places empty, and the nearest-tail fill could leave a tile chain at 1,508 flops against 1,748, a 13.7% spread.
+     - minor
+     - The built counts in the Scan section, and the shares derived from them there
+     - chain balance within 10% in the scan shift simulation
+   * - T4
+     - Chain heads are still described where the tails now stand. The RTL comment at the top's scan outputs says the top's flops head chains 0 to 14. The integration notes say every ``clk_core`` chain starts with the top's flops and list 12 of them as inverting. With even counts in every partition part and every tail, all 15 ``clk_core`` chains should now return their data true.
+     - minor
+     - Not fixed in the RTL, which is frozen. The integration notes' chain table is taken again from the scan shift simulation of the new build.
+     - scan shift simulation (length and polarity of each chain)
