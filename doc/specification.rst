@@ -347,11 +347,12 @@ front end   7            ``scan_in[14:8]``
 top pclk    1            ``scan_in[15]``
 ==========  ===========  ======================
 
-The chain counts follow from the flop counts of the first placement: about 2,980 flops in each tile, 11,090 in the
-front end and 2,900 ``clk_core`` flops in the top, 26,000 in all or about 1,740 per chain. Two chains per tile give
-1,492 flops each and seven in the front end give about 1,592. The top's own ``clk_core`` flops are stitched at the
-tails of the 15 partition chains, between the partition's ``scan_out`` pin and the top port, up to 256 onto each
-tile chain and 156 onto each front-end chain, which brings every chain to within a few percent of the mean. Each
+The chain counts follow from the flop counts of the built design: 2,984 scan flops in each tile, 11,144 in the
+front end and 3,108 ``clk_core`` flops in the top, 26,188 in all or about 1,746 per chain. Two chains per tile give
+1,492 flops each and seven in the front end give 1,592. The top's own ``clk_core`` flops are stitched at the tails
+of the 15 partition chains, between the partition's ``scan_out`` pin and the top port. Up to 256 go onto each tile
+chain and up to 156 onto each front-end chain, room for 3,140, so every chain ends between 1,716 and 1,748 flops,
+within 2% of the mean. Each
 top flop joins the nearest chain tail that has room. Every partition ``scan_in`` pin therefore stays on its own top
 port, as in the RTL, and only top ports change.
 

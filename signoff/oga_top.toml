@@ -41,11 +41,13 @@ gds = "build/oga_frontend/results/asap7/oga_frontend/eco/6_final.gds"
 lib = { slow = "build/oga_top/abstract/oga_frontend_ss.lib", typical = "build/oga_top/abstract/oga_frontend_tt.lib", fast = "build/oga_top/abstract/oga_frontend_ff.lib" }
 
 # PORT BUDGETS
-# Scan ports split the core period with the tester side. The test modes keep the functional budgets.
+# Scan ports carry data only in the test modes, where the tester takes half of the 10 ns test period. The
+# functional mode holds scan_in low and does not time scan_out. The test modes keep the functional budgets.
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.454]
-output_ns = [0.0, 0.454]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "detection_*"

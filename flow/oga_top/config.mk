@@ -32,6 +32,9 @@ export PRE_IO_PLACEMENT_TCL = $(ROOT_DIR)/flow/oga_top/pins.tcl
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# Distribution nets run to all four tiles, and routing adds to their slew, so every repair before routing
+# leaves 20% of the slew limit in hand.
+export SLEW_MARGIN = 20
 # The top stitches its own chains by clock domain, before the ports are buffered.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT_DIR)/flow/oga_top/scan_stitch.tcl
 # A tile chain holds 1,492 flops and a front-end chain 1,592, so these shares of the top's 3,111 core flops

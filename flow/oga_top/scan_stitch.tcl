@@ -140,7 +140,10 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach entry $tails {
   lassign $entry chain port net tail x y
   set order [chain_order [dict get $taken $chain] $x $y]
+  # The net keeps the port's name once the port has left it, and write_verilog would then print it as the port
+  # itself, which shorts the partition's scan output to the chain's end in every netlist.
   $port disconnect
+  $net rename "scan_tail_$chain"
   set last [connect_chain $order $net]
   $port connect $last
   puts $report "chain $chain tail [llength $order] from [[$tail getInst] getName]/[[$tail getMTerm] getName]"
