@@ -50,13 +50,14 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # PLL CONTROL AND LOCK
-# The PLL samples its reset, enable and divider on no clock. Enable and divider change only while the PLL is
-# held in reset, and the reset is asynchronous. One pclk period keeps these wires as short as a register path.
+# The PLL's views check its reset, enable and divider against ref_clk and launch the lock from ref_clk, so each
+# wire is a crossing from or to pclk and the core clock. Enable and divider change only while the PLL is held in
+# reset. One pclk period keeps the control wires as short as a register path.
 set_max_delay -ignore_clock_latency $pclk_period -to [get_pins {u_pll/pll_reset u_pll/pll_enable u_pll/pll_divider[*]}]
 
-# The lock is asynchronous to every clock. It feeds the core reset request and the pclk lock synchronizer.
-set_max_delay -ignore_clock_latency $core_period -from [get_pins u_pll/pll_lock]
+# The lock feeds the core reset request and the pclk lock synchronizer, and is bounded by one core period.
+set_max_delay -ignore_clock_latency $core_period -through [get_pins u_pll/pll_lock]
 
-# None of the PLL pins above is sampled by a clock, so hold does not apply.
+# Each of these wires ends on a synchronizer or on a pin held while the PLL is in reset, so hold does not apply.
 set_false_path -hold -to [get_pins {u_pll/pll_reset u_pll/pll_enable u_pll/pll_divider[*]}]
-set_false_path -hold -from [get_pins u_pll/pll_lock]
+set_false_path -hold -through [get_pins u_pll/pll_lock]
