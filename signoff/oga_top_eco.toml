@@ -1,5 +1,4 @@
 include = "signoff/oga_top.limits.toml"
-name = "oga_top-eco_functional"
 design = "eco/oga_top_eco.json"
 
 # The top's work folder. A copy of its results can stand in: -D top=build/h2_top
