@@ -42,13 +42,21 @@ frontend-image:
 	$(call image,oga_frontend)
 
 # ECO ON THE ROUTED DATABASE
-# flow/eco.tcl writes the fill stage of the eco variant from the routed database, and the flow's own final report
-# and GDS steps finish it. Sign-off and the top read the eco variant.
+# flow/eco.tcl repairs and reroutes one round a session, from the routed database and then from the last round,
+# until a round finds nothing to repair or ECO_ROUNDS rounds have run. That last session writes the fill stage of
+# the eco variant, and the flow's own final report and GDS steps finish it. Sign-off and the top read the eco
+# variant.
+ECO_ROUNDS ?= 2
 results = $(CURDIR)/build/$(1)/results/asap7/$(1)/$(2)
-eco = mkdir -p $(call results,$(1),eco) && \
-	$(call orfs,$(1)) SHELL='/bin/bash -o pipefail' FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call results,$(1),base)/6_final.odb && \
-	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+eco_rounds = mkdir -p $(2)/eco && rm -f $(2)/eco/6_1_fill.odb && \
+	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	  if [ $$round = 1 ]; then source=$(2)/base/6_final.odb; else source=$(2)/eco/eco_round$$((round - 1)).odb; fi; \
+	  $(1) SHELL='/bin/bash -o pipefail' FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_SOURCE=$$source || exit 1; \
+	  [ -f $(2)/eco/6_1_fill.odb ] && break; \
+	done && [ -f $(2)/eco/6_1_fill.odb ] && \
+	$(1) FLOW_VARIANT=eco do-6_report do-gds
+eco = $(call eco_rounds,$(call orfs,$(1)),$(call results,$(1),))
 
 .PHONY: tile-eco frontend-eco
 tile-eco:

@@ -1,7 +1,9 @@
 # ECO ON THE ROUTED DATABASE
-# Rounds of repair on the extracted wires, each followed by a reroute, until the extraction shows nothing to
-# repair or ECO_ROUNDS rounds have run. The result is the fill stage of the eco variant, from
-# which the flow's final report and GDS steps run.
+# One round of repair on the extracted wires of ECO_SOURCE, followed by a reroute, written as eco_roundN.odb. A
+# round that finds nothing to repair, or the round after the last (ECO_ROUNDS), fills the block instead and
+# writes the fill stage of the eco variant, from which the flow's final report and GDS steps run. The router
+# runs once a session: routed twice in one session, the top's second route reported no violation, but its
+# database held 11,000 minimum-area and corner-spacing faults at sign-off.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
@@ -18,20 +20,17 @@ set_propagated_clock [all_clocks]
 # One set of extraction rules serves both corners.
 source $::env(ROOT_DIR)/flow/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
-set rounds 2
-if {[info exists ::env(ECO_ROUNDS)]} {
-  set rounds $::env(ECO_ROUNDS)
+set round $::env(ECO_ROUND)
+set rounds $::env(ECO_ROUNDS)
+set record [open $::env(REPORTS_DIR)/eco_rounds.txt [expr {$round == 1 ? "w" : "a"}]]
+if {$round == 1} {
+  puts $record "round setup_ns hold_ns slew_violations cap_violations changed_nets"
 }
-set record [open $::env(REPORTS_DIR)/eco_rounds.txt w]
-puts $record "round setup_ns hold_ns slew_violations cap_violations changed_nets"
-
-proc oga_extract {round} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco_round$round.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_source_$round.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 
 # Pins, places and masters of every net, to find the nets that a round changed.
@@ -56,139 +55,143 @@ proc oga_net_shapes {} {
 # ROUNDS
 # Routing moves every wire, so what is routed is not what was repaired (top-eco-5 ended with a hold miss and
 # five slews that its repair had not seen). Each round after the first repairs on the extraction of what the
-# last one routed. Setup is repaired with 15 ps in hand and hold with 3 ps beyond the flow's margin.
+# last one routed. Setup is repaired with 15 ps in hand and hold with ECO_HOLD_MARGIN (3 ps unless set) beyond
+# the flow's margin.
 set slew_margin 5
 if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   set slew_margin $::env(ECO_SLEW_MARGIN)
 }
-set ::env(HOLD_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + 3}]
+set hold_extra 3
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_extra $::env(ECO_HOLD_MARGIN)
+}
+set ::env(HOLD_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + $hold_extra}]
 set ::env(SETUP_SLACK_MARGIN) 15
 set_thread_count $::env(NUM_CORES)
-for {set round 1} {1} {incr round} {
-  oga_extract $round
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
-  report_worst_slack -max
-  report_worst_slack -min
-  report_check_types -max_slew -max_capacitance -violators
-  set clean [expr {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0}]
-  if {$round > 1 && ($clean || $round > $rounds)} {
-    puts $record [format "%d %.4f %.4f %d %d -" [expr {$round - 1}] [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slews $caps]
-    break
-  }
-  set before [oga_net_shapes]
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  if {$round > 1} {
-    global_route -start_incremental
-  } else {
-    remove_fillers
-    global_route -start_incremental
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+set clean [expr {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0}]
+if {$round > 1 && ($clean || $round > $rounds)} {
+  puts $record [format "%d %.4f %.4f %d %d -" [expr {$round - 1}] [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slews $caps]
+  close $record
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-    # PORT BUFFERS
-    # The scan stitch connects chains straight to their scan_in and scan_out ports, after the flow has buffered
-    # the ports. An input gets a buffer ahead of all its loads, and an output a buffer of its own beside the pin.
-    proc oga_logic_master {iterm} {
-      return [expr {![string match BUF* [[[$iterm getInst] getMaster] getName]]}]
-    }
-    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-    set count 0
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getSigType] ne "SIGNAL"} continue
-      set logic 0
-      set clock 0
-      foreach iterm [$net getITerms] {
-        if {[oga_logic_master $iterm]} { set logic 1 }
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
-      }
-      if {!$logic || $clock} continue
-      if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
-          -buffer_name eco_port_buffer_$count -net_name eco_port_net_$count
-      } elseif {[$bterm getIoType] eq "OUTPUT"} {
-        set buffer [odb::dbInst_create $block $buffer_master eco_port_buffer_$count]
-        set port_net [odb::dbNet_create $block eco_port_net_$count]
-        $bterm disconnect
-        $bterm connect $port_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
-        set box [$bterm getBBox]
-        $buffer setLocation [$box xMin] [$box yMin]
-        $buffer setPlacementStatus PLACED
-      } else {
-        continue
-      }
-      incr count
-    }
-    global_connect
-    utl::info FLW 930 "Buffered $count ports."
-
-    # CLOCK NETS
-    # At the top, a few sinks hang on long clock wires of the root net, with slews of 200 ps that the tree
-    # builder left; the PLL output also drives more than its view allows.
-    if {[info exists ::env(ECO_CLOCK_REPAIR)] && $::env(ECO_CLOCK_REPAIR)} {
-      repair_clock_nets
-    }
-  }
-
-  repair_design -slew_margin $slew_margin -cap_margin 5
-  repair_timing_helper
-
-  # Only new and resized cells move in legalization.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  # FILL
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   check_placement -verbose
 
-  # The router takes every net that has a guide as its own, and the incremental global route gives every net a
-  # guide. With the wires of unchanged nets kept, a tile's reroute stood at 412,046 violations a third of the way
-  # and then crashed, so every signal wire goes and the block is routed again from the new guides.
-  set after [oga_net_shapes]
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-      incr changed
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 931 "Round $round changed $changed nets."
-  puts $record [format "%d %.4f %.4f %d %d %d" [expr {$round - 1}] [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slews $caps $changed]
-  flush $record
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+  exit
+}
+set before [oga_net_shapes]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {$round > 1} {
+  global_route -start_incremental
+} else {
+  remove_fillers
+  global_route -start_incremental
 
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-  if {![design_is_routed]} {
-    utl::error FLW 932 "ECO round $round left nets unrouted."
+  # PORT BUFFERS
+  # The scan stitch connects chains straight to their scan_in and scan_out ports, after the flow has buffered
+  # the ports. An input gets a buffer ahead of all its loads, and an output a buffer of its own beside the pin.
+  proc oga_logic_master {iterm} {
+    return [expr {![string match BUF* [[[$iterm getInst] getMaster] getName]]}]
+  }
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getSigType] ne "SIGNAL"} continue
+    set logic 0
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[oga_logic_master $iterm]} { set logic 1 }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {!$logic || $clock} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -buffer_name eco_port_buffer_$count -net_name eco_port_net_$count
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      set buffer [odb::dbInst_create $block $buffer_master eco_port_buffer_$count]
+      set port_net [odb::dbNet_create $block eco_port_net_$count]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      set box [$bterm getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+    } else {
+      continue
+    }
+    incr count
+  }
+  global_connect
+  utl::info FLW 930 "Buffered $count ports."
+
+  # CLOCK NETS
+  # At the top, a few sinks hang on long clock wires of the root net, with slews of 200 ps that the tree
+  # builder left; the PLL output also drives more than its view allows.
+  if {[info exists ::env(ECO_CLOCK_REPAIR)] && $::env(ECO_CLOCK_REPAIR)} {
+    repair_clock_nets
   }
 }
-close $record
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
+repair_design -slew_margin $slew_margin -cap_margin 5
+repair_timing_helper
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+# The router takes every net that has a guide as its own, and the incremental global route gives every net a
+# guide. With the wires of unchanged nets kept, a tile's reroute stood at 412,046 violations a third of the way
+# and then crashed, so every signal wire goes and the block is routed again from the new guides.
+set after [oga_net_shapes]
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    incr changed
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 931 "Round $round changed $changed nets."
+puts $record [format "%d %.4f %.4f %d %d %d" [expr {$round - 1}] [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slews $caps $changed]
+flush $record
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 932 "ECO round $round left nets unrouted."
+}
+close $record
+orfs_write_db $::env(RESULTS_DIR)/eco_round$round.odb

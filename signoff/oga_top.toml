@@ -117,6 +117,12 @@ modes = ["func"]
 reason = "the software core reset and the loss of lock request a core reset through the same synchronizers"
 
 [[crossing]]
+scheme = "static"
+from = ["u_pll_control.hold_reset", "u_pll_control.pll_enable", "u_pll_control.pll_divider"]
+to = ["u_pll.pll_reset", "u_pll.pll_enable", "u_pll.pll_divider"]
+reason = "the PLL's views check its control pins against ref_clk, but software writes the divider and the enable only while the PLL is held in reset, and the reset stops the loop asynchronously; each wire is bounded to one pclk period"
+
+[[crossing]]
 scheme = "other"
 from = ["presetn", "rst_n"]
 modes = ["capture"]

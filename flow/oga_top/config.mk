@@ -66,6 +66,9 @@ export ECO_CLOCK_REPAIR = 1
 # The ECO's routing moves every wire, and eleven long distribution nets of top-eco-4 ended up to 56 ps over the
 # slew limit after a repair with 5% in hand, so the top repairs slew with 20%.
 export ECO_SLEW_MARGIN = 20
+# top-eco-7 ended with 4.9 ps of hold in the ECO's own timing and -2.3 ps at FF in sign-off's functional mode,
+# so the top's ECO repairs hold with 10 ps beyond the flow's margin.
+export ECO_HOLD_MARGIN = 10
 
 # GDS
 # The PLL is a black box with no layout here, and the grid macros inside the partitions have none either.

@@ -24,13 +24,10 @@ TOP_VIEWS = $(ABSTRACT_DIR)/oga_tile.lef $(ABSTRACT_DIR)/oga_frontend.lef \
 top-%: $(TOP_VIEWS)
 	$(TOP_ORFS) $*
 
-# ECO on the routed top, as for the partitions.
+# ECO on the routed top, in rounds as for the partitions (eco_rounds in the Makefile).
 .PHONY: top-eco
 top-eco:
-	mkdir -p $(TOP_ROOT)/build/oga_top/results/asap7/oga_top/eco
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(TOP_RESULTS)/6_final.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_rounds,$(TOP_ORFS),$(TOP_ROOT)/build/oga_top/results/asap7/oga_top)
 
 # IMAGE_STAGE picks the database: 3_place (default) or 6_final.
 IMAGE_STAGE ?= 3_place

@@ -38,7 +38,10 @@ foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
 
 # NETLISTS
 # Each partition enters as its own netlist, so that its cells and wires are timed in place of its Liberty view.
-foreach level {oga_tile oga_frontend oga_top} { read_verilog $::env(FLAT_NETLIST_$level) }
+# With FLAT_VIEWS set, the partitions stay blocks timed by their views, as the top's own sign-off times them.
+set views [expr {[info exists ::env(FLAT_VIEWS)] && $::env(FLAT_VIEWS)}]
+set levels [expr {$views ? "oga_top" : "oga_tile oga_frontend oga_top"}]
+foreach level $levels { read_verilog $::env(FLAT_NETLIST_$level) }
 set linked 0
 set link_text [capture $out/link.log { set linked [link_design -no_black_boxes oga_top] }]
 set link_messages [regexp -all -inline -line {^(?:Warning|Error).*$} $link_text]
@@ -50,8 +53,8 @@ if {$linked != 1 || [llength $link_messages]} {
 set partitions {u_tile0 oga_tile u_tile1 oga_tile u_tile2 oga_tile u_tile3 oga_tile u_frontend oga_frontend}
 foreach {instance master} $partitions {
   set cell [get_cells -quiet $instance]
-  if {$cell eq "" || [get_property $cell ref_name] ne $master || ![get_property $cell is_hierarchical]} {
-    fail "link: $instance is not a linked netlist of $master"
+  if {$cell eq "" || [get_property $cell ref_name] ne $master || [get_property $cell is_hierarchical] == $views} {
+    fail "link: $instance is not a linked [expr {$views ? "view" : "netlist"}] of $master"
   }
 }
 set pll [get_cells -quiet u_pll]
@@ -64,6 +67,7 @@ if {$failures} { finish }
 # The tile's extraction serves all four instances, each under its own path.
 proc read_parasitics {} {
   read_spef $::env(FLAT_SPEF_oga_top)
+  if {$::views} return
   foreach instance {u_tile0 u_tile1 u_tile2 u_tile3} { read_spef -path $instance $::env(FLAT_SPEF_oga_tile) }
   read_spef -path u_frontend $::env(FLAT_SPEF_oga_frontend)
 }
@@ -214,9 +218,44 @@ foreach {check side} {setup max hold min} {
   figure ${check}_tns_ps [format %.1f $tns]
   figure ${check}_violating_endpoints $violators
   worst_three $side $out/${check}_worst3.rpt
-  if {$wns < 0} {
+  if {$wns < 0 && !$views} {
     fail "$check: worst slack [format %.1f $wns] ps, TNS [format %.1f $tns] ps over $violators endpoints"
   }
+}
+
+# PARTITION PINS
+# The worst setup and hold slack through partition pins, to set the views against flat timing. With the views
+# every data pin of a partition is listed, and flat timing takes the pins that FLAT_BOUNDARY names.
+proc through_slack {pin side} {
+  set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { return "-" }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+if {[info exists ::env(FLAT_BOUNDARY)]} {
+  set channel [open $out/boundary.txt w]
+  if {$views} {
+    foreach instance {u_tile0 u_tile1 u_tile2 u_tile3 u_frontend} {
+      foreach pin [get_pins $instance/*] {
+        if {[string match */clk [get_full_name $pin]]} continue
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6} continue
+        puts $channel [format "%s %.1f %.1f" [get_full_name $pin] $setup $hold]
+      }
+    }
+  } else {
+    set list [open $::env(FLAT_BOUNDARY)]
+    foreach name [split [string trim [read $list]] \n] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        fail "boundary: no pin $name"
+        continue
+      }
+      puts $channel "$name [through_slack $pin max] [through_slack $pin min]"
+    }
+    close $list
+  }
+  close $channel
 }
 
 finish

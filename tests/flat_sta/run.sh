@@ -102,6 +102,13 @@ for corner in $corners; do
   view=views/oga_pll_$([ "$corner" = slow ] && echo ss || echo ff).lib
   [ -s "$view" ] || problem "input: $view is missing"
 done
+abstract=${ABSTRACT_DIR:-build/oga_top/abstract}
+for corner in $corners; do
+  for level in oga_tile oga_frontend; do
+    view=$abstract/${level}_$([ "$corner" = slow ] && echo ss || echo ff).lib
+    [ -s "$view" ] || problem "input: the partition view $view is missing"
+  done
+done
 [ $failed -eq 0 ] || exit 1
 
 # LIBRARIES
@@ -219,8 +226,13 @@ session() {
   local mode=$1
   local corner=$2
   local folder=$out/${mode}_$corner
+  local extra=()
+  if [ "$mode" = func ] && [ -s "$out/views_$corner/pins.txt" ]; then
+    extra=(FLAT_BOUNDARY="$out/views_$corner/pins.txt")
+  fi
   rm -rf "$folder"
   mkdir -p "$folder"
+  env "${extra[@]}" \
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$folder FLAT_ROOT=$sdc_root FLAT_SDC=constraints/oga_top/$mode.sdc \
     FLAT_LIBS="${libs[$corner]}" \
     FLAT_NETLIST_oga_tile=${netlist[oga_tile]} FLAT_NETLIST_oga_frontend=${netlist[oga_frontend]} \
@@ -229,6 +241,38 @@ session() {
     sta -no_init -no_splash -exit $here/flat.tcl >"$folder/sta.log" 2>&1
   echo $? >"$folder/status"
 }
+
+# VIEWS AGAINST FLAT TIMING
+# In the functional mode the top is also timed with the partitions as blocks, by the views that its own sign-off
+# reads. The eight pins with the worst hold slack there and the eight with the worst setup slack are then timed
+# through in flat timing, and boundary_<corner>.txt sets the two side by side.
+views_session() {
+  local corner=$1
+  local folder=$out/views_$corner
+  local suffix=$([ "$corner" = slow ] && echo ss || echo ff)
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  FLAT_VIEWS=1 FLAT_BOUNDARY=all FLAT_MODE=func FLAT_CORNER=$corner FLAT_OUT=$folder FLAT_ROOT=$sdc_root \
+    FLAT_SDC=constraints/oga_top/func.sdc \
+    FLAT_LIBS="${libs[$corner]} $root/$abstract/oga_tile_$suffix.lib $root/$abstract/oga_frontend_$suffix.lib" \
+    FLAT_NETLIST_oga_top=${netlist[oga_top]} FLAT_SPEF_oga_top=${spef[oga_top]} \
+    sta -no_init -no_splash -exit $here/flat.tcl >"$folder/sta.log" 2>&1
+  echo $? >"$folder/status"
+  if grep -q "^DONE flat func $corner" "$folder/sta.log" && [ -s "$folder/boundary.txt" ]; then
+    { sort -g -k3 "$folder/boundary.txt" | head -n 8; sort -g -k2 "$folder/boundary.txt" | head -n 8; } |
+      awk '!seen[$1]++ { print $1 }' >"$folder/pins.txt"
+  fi
+}
+if [[ " $modes " == *" func "* ]]; then
+  for corner in $corners; do
+    views_session $corner &
+  done
+  wait
+  for corner in $corners; do
+    [ -s "$out/views_$corner/pins.txt" ] ||
+      problem "views $corner: no partition pins were timed with the views (see $out/views_$corner/sta.log)"
+  done
+fi
 
 running=0
 for corner in $corners; do
@@ -258,6 +302,16 @@ for corner in $corners; do
       grep -q "^FIGURE flat $mode $corner $figure " "$folder/sta.log" || problem "$mode $corner: no $figure"
     done
   done
+done
+# The table of views against flat timing, in ps.
+for corner in $corners; do
+  [ -s "$out/views_$corner/boundary.txt" ] && [ -s "$out/func_$corner/boundary.txt" ] || continue
+  {
+    echo "pin view_setup flat_setup view_hold flat_hold"
+    awk 'NR == FNR { view[$1] = $2 " " $3; next } { split(view[$1], v, " "); print $1, v[1], $2, v[2], $3 }' \
+      "$out/views_$corner/boundary.txt" "$out/func_$corner/boundary.txt"
+  } >"$out/boundary_$corner.txt"
+  echo "views against flat timing at $corner: $out/boundary_$corner.txt"
 done
 echo "reports: $out/<mode>_<corner>/{setup,hold}_worst3.rpt, annotation.rpt, sta.log"
 if [ $failed -ne 0 ]; then
