@@ -76,10 +76,14 @@ frontend-%:
 # TOP
 include flow/oga_top/top.mk
 
+# HAND-OFF VIEWS
+# Every view that chip integration takes, from the final databases: make handoff (into build/handoff).
+include flow/handoff.mk
+
 # OWN CHECKS
 # Scan shift through every chain of the final netlists, and a four-state reset simulation of the RTL. Each runs
 # its self-test as well, which must see a broken copy fail.
-.PHONY: scan-check xprop-check
+.PHONY: scan-check xprop-check pll-check
 scan-check:
 	tests/scan/run.sh all
 	tests/scan/run.sh --self-test
@@ -87,6 +91,11 @@ scan-check:
 xprop-check:
 	tests/xprop/run.sh
 	tests/xprop/run.sh --self-test
+
+# The PLL views' arcs on its control and lock pins, and their paths on the routed top.
+pll-check:
+	tests/pll_views/run.sh
+	tests/pll_views/run.sh --self-test
 
 # Flat timing of the whole chip, the targets that sign-off does not measure, and idle power. These read the
 # final databases and the sign-off reports of every level.

@@ -30,6 +30,7 @@ run top-signoff signoff run signoff/oga_top.toml -j 8
 # OWN CHECKS
 run scan make scan-check
 run xprop make xprop-check
+run pll make pll-check
 run flat-sta make flat-sta
 run targets make targets
 run power make power-check
@@ -37,7 +38,7 @@ run latency tests/latency/run.sh
 
 failed=""
 for step in tile-layout tile-eco tile-signoff frontend-layout frontend-eco frontend-signoff top-abstracts \
-    top-layout top-eco top-signoff scan xprop flat-sta targets power latency; do
+    top-layout top-eco top-signoff scan xprop pll flat-sta targets power latency; do
   status=$(cat "$out/$step.status" 2>/dev/null || echo "not run")
   if [ "$status" = 0 ]; then
     echo "PASS $step"
