@@ -26,10 +26,12 @@ top = "oga_eco_readout_tb"
 files = ["tests/eco/oga_eco_readout_tb.sv"]
 plusargs = ["+reset=pin", "+reset=software", "+reset=lock"]
 
-# The frozen top's unqualified flag must fail the ECO bench.
+# The frozen top's unqualified flag must fail the ECO bench, which the bench check itself does not run.
 [[fault]]
+name = "readout_last_unqualified"
 patch = "tests/eco/faults/readout_last_unqualified.patch"
-fails = "bench"
+command = "tests/eco/run.sh build/eco/rtl"
+says = "ECO BENCH NOT AS EXPECTED"
 
 [[mode]]
 name = "func"
