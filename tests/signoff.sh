@@ -27,6 +27,12 @@ run top-layout make top-finish
 run top-eco make top-eco
 run top-signoff signoff run signoff/oga_top.toml -j 8
 
+# FUNCTIONAL ECO
+run eco-synth make eco-synth
+run top-eco-functional make top-eco-functional
+run top-eco-signoff signoff run signoff/oga_top_eco.toml -j 8
+run eco-bench tests/eco/run.sh build/eco/rtl
+
 # OWN CHECKS
 run scan make scan-check
 run xprop make xprop-check
@@ -38,7 +44,7 @@ run latency tests/latency/run.sh
 
 failed=""
 for step in tile-layout tile-eco tile-signoff frontend-layout frontend-eco frontend-signoff top-abstracts \
-    top-layout top-eco top-signoff scan xprop pll flat-sta targets power latency; do
+    top-layout top-eco top-signoff eco-synth top-eco-functional top-eco-signoff eco-bench scan xprop pll flat-sta targets power latency; do
   status=$(cat "$out/$step.status" 2>/dev/null || echo "not run")
   if [ "$status" = 0 ]; then
     echo "PASS $step"
