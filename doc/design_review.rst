@@ -143,8 +143,8 @@ at full ready. One fault was shown, which predates the change. RTL was frozen be
    * - P1
      - ``readout_last`` is not qualified by the readout port's reset stage. With beat 1,023 waiting and ``readout_ready`` low, a core reset request drops ``readout_valid`` at once while ``readout_last`` stays high until the merge's slots are cleared, or for as long as the clock stays stopped.
      - minor
-     - Not fixed: ``readout_last`` ANDed with the stage, as an ECO on the frozen design. No beat moves, since valid is low.
-     - open; the bench judges ``readout_last`` only with valid high
+     - ``readout_last`` ANDed with the stage, as the functional ECO on the routed top (one AND2 cell). No beat moves, since valid is low.
+     - tests/eco, with the core reset requested by pin, by software and by loss of lock; it fails on the frozen RTL and passes on the patched copy
 
 Review of the scan ports and chain tails
 ----------------------------------------

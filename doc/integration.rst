@@ -282,15 +282,13 @@ chain       partition and clock             flops     inverting
 15          top, pclk                       101       yes
 ==========  ==============================  ========  ===========
 
-Each ``clk_core`` chain starts with flops of the top and continues through its partition.
+Each ``clk_core`` chain runs through its partition first and ends on flops of the top, next to its partition's
+``scan_out`` pin.
 
 Scan pins
 ~~~~~~~~~
 
-In ``top-eco-5`` every scan pin, ``test_mode`` and ``scan_enable`` sit on the north edge (x 7.2 to 136.5 um).
-The next build moves each chain's pins next to the partition that it serves: the north tiles' chains on the north
-edge above them, the south tiles' chains on the south edge east of the PLL and the APB pins, and the front end's
-in the west column. The table below is to be filled from that build's pin list.
+Each chain's pins sit next to the partition that it serves. Positions are the pins' west ends in ``top-eco-8``.
 
 .. list-table::
    :header-rows: 1
@@ -299,43 +297,43 @@ in the west column. The table below is to be filled from that build's pin list.
      - partition
      - edge
      - position (um)
-   * - 0 to 3
-     - ``u_tile0``, ``u_tile1``
+   * - 0, 1
+     - ``u_tile0``
      - north
-     - TO BE FILLED
-   * - 4 to 7
-     - ``u_tile2``, ``u_tile3``
+     - ``scan_in`` at x 150.5 to 150.6, ``scan_out`` at x 264.7 to 264.8
+   * - 2, 3
+     - ``u_tile1``
+     - north
+     - ``scan_in`` at x 278.8 to 278.9, ``scan_out`` at x 392.9 to 393.0
+   * - 4, 5
+     - ``u_tile2``
      - south
-     - TO BE FILLED
-   * - 8 to 14
+     - x 150.5 to 150.8, inputs and outputs
+   * - 6, 7
+     - ``u_tile3``
+     - south
+     - ``scan_in`` at x 278.8 to 278.9, ``scan_out`` at x 392.9 to 393.0
+   * - 8 to 14, ``test_mode``, ``scan_enable``
      - ``u_frontend``
-     - TO BE FILLED
-     - TO BE FILLED
-   * - 15, ``test_mode``, ``scan_enable``
-     - top
-     - TO BE FILLED
-     - TO BE FILLED
+     - north
+     - x 135.1 to 136.5
+   * - 15
+     - top (``pclk`` flops)
+     - south
+     - ``scan_in[15]`` at x 42.1, ``scan_out[15]`` at x 91.5
 
 Open items
 ----------
 
-The first five stand in the project's pending list with their figures. The others were found while the
-hand-off was built.
+The project's pending list holds each of these with its figure (``top-eco-8``).
 
-* ``top-eco-5`` is OPEN on setup of -35.4 ps on one scan input path (``scan_in[1]`` to a readout slot flop across
-  the die), hold of -3.3 ps on one scan hop, five slews over 320 ps at SS and a port-register skew of 84.8 ps
-  against 45.45 ps. A second ECO round and chain heads near their pins are the fixes.
-* The top's levels item waits for the tile's own run, which is OPEN on its control mutant bar (13 of 20 caught
-  against 14).
-* Flat timing fails where the partitions' views differ from their netlists, on the scan outputs of the tiles'
-  chains in functional mode and on hold into the front end's input queue (see View and flat timing).
-* ``readout_last`` is not qualified by the readout port's reset stage, so after a core reset request it can stay
-  high while ``readout_valid`` is low. No beat moves, and an ECO is to fix it.
-* The top's equivalence and RTL checks report the 15 partition scan inputs that the top's scan stitch rewires. The
-  scan shift simulation through every chain covers them.
-* With the hand-off's partition views, the top's own timing misses setup at SS by up to 113 ps on the tiles'
-  chain ends at ``scan_out`` and by 57.5 ps on ``detection_valid`` (View and flat timing). ``top-eco-5`` was signed
-  off on the earlier views.
-* The scan pins move in the next build (Scan pins above).
+* The top's ECO left 12,685 router-rule markers and five wires missing from the GDS in its second round, so the
+  top's routing, DRC and LVS are open. ``top-eco-5``, routed in one round, was clean.
+* Setup of -21.8 ps at SS on ``detection_valid`` into the front end, and in flat timing -42.4 ps on the same path
+  and hold of -6.7 ps into loads of the front end's outputs. The front end's views read its output pins about
+  20 ps better in hold than flat timing does (View and flat timing).
+* The functional ECO of ``readout_last`` is scripted but not built, so the views above come from the design
+  without it, where ``readout_last`` can stay high while ``readout_valid`` is low after a core reset request.
+* ``STATUS.velocity_busy`` always reads 0.
 * The PLL's timing figures, lock time and jitter are the project's estimates until the PLL's own views replace
   them.

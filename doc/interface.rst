@@ -72,7 +72,10 @@ Readout
 When readout is enabled, each frame's grid leaves as 1,024 beats of 256 bits, after the frame's sweep. Beats come in
 beam order 0 to 127. Each beam gives eight beats, for the bins 0 to 31, 32 to 63, and so on up to 224 to 255. Within
 a beat, the cell of the beat's first bin plus i is in bits [8i+7:8i], as an 8-bit signed value. ``readout_last`` is
-high on beat 1,023 only. The block sends one beat per cycle while ``readout_ready`` is high.
+high on beat 1,023 only, and only while ``readout_valid`` is high. The block sends one beat per cycle while
+``readout_ready`` is high. In the frozen design a core reset request with beat 1,023 waiting dropped
+``readout_valid`` but left ``readout_last`` high, and the functional ECO (patch ``eco/oga_top_readout_last.patch``)
+gates ``readout_last`` with the readout port's reset stage like ``readout_valid``.
 
 Interrupt
 ---------

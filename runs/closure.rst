@@ -52,4 +52,75 @@ router takes every net that has a guide as its own, and the incremental global r
 The ECO now works in rounds: each round repairs on the extraction of what the last one routed, then routes the
 block again, until the extraction shows nothing to repair or two rounds have run. Unchanged cells are locked
 during legalization, so only new and resized cells move. Each round is written to ``eco_rounds.txt`` in the
-level's reports.
+level's reports. The top's rounds converged in its own timing:
+
+==========================  ==========  ==========  ======  ==============
+top-eco-8, flow constraints  setup (ps)  hold (ps)   slews   nets changed
+==========================  ==========  ==========  ======  ==============
+as routed                   +30.5       -13.9       1       3,969
+after round 1               -15.9       -7.8        0       391
+after round 2               +9.6        +9.6        0       -
+==========================  ==========  ==========  ======  ==============
+
+This is not closed. In ``top-eco-7`` both rounds routed in one session, and in ``top-eco-8`` each round had a
+session of its own. The router reported no violation at the end of any round, but sign-off's routing check found
+12,685 markers in ``top-eco-8`` (10,269 minimum-area on M2, corner spacing on M2 to M5), 7,819 of them in the east
+column where the hold buffers went, and the GDS lacks five database wires::
+
+    fail rules/Min_Area/M2: 10269 in .../routing/violations.txt
+    fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS
+
+``top-eco-5`` routed its single round clean. The second round starts its incremental global route from a
+database that the detailed router wrote, and we suspect its guides, but we did not isolate the cause. The
+functional ECO on ``top-eco-8`` stopped in its router on the same database (``Error2: bp.y() >= ep.y()``).
+
+Scan ports and chain tails
+--------------------------
+
+All 32 scan pins had stood on the north edge of the west column, and the top's flops headed the chains, so
+``scan_in[1]`` crossed the die to a readout slot flop (-35.4 ps at SS in the functional mode, 408 ps of slew). The
+chains' pins now sit beside the partitions that they serve, the top's flops follow each partition chain's end,
+nearest tail first, and each partition's tail net is renamed once the port leaves it (an independent review found
+that the kept name shorted the chain in every written netlist). In the functional mode the scan inputs are held
+low and the outputs are false paths. The test modes time them at half the 10 ns test period. Chains are 1,716 to
+1,748 flops long, and the scan shift simulation passes through all 16 of the top's chains in 1,876 cycles
+(``top-eco-8``).
+
+With every partition scan input on its own top port, the equivalence and RTL checks pass at the top, so the two
+``tool:`` rows for the rewired inputs are gone. The functional mode's setup miss on ``scan_in[1]`` is gone too.
+
+Port registers
+--------------
+
+After the tree, every port register further than 20 ps from its clock's mean arrival gets a buffer step
+(``flow/cts_port_registers.tcl``): a late group a buffer of its own one level up the tree, an early group one
+below its leaf. In ``top-cts-7`` it found 3 late groups (worst 80.6 ps at the estimate before legalization) and
+added 3 buffers. After legalization the port registers lay between -19.0 and +27.2 ps of the mean at FF, and
+sign-off's clocks check passes in ``top-eco-8`` (port-register skew had been 84.8 ps against 45.45 ps).
+
+Views against flat timing
+-------------------------
+
+Flat timing on ``top-eco-8`` with the new views (``tests/flat_sta``), in ps:
+
+================================  ===============  ===============
+figure                            top-eco-5        top-eco-8
+================================  ===============  ===============
+func SS setup                     -136.2           -42.4
+func FF hold                      -25.0            -6.7
+shift and capture FF hold         -35.0            -6.7
+================================  ===============  ===============
+
+The worst partition pins by the views' own hold slack, set against flat timing (``boundary_fast.txt``):
+
+===================================  ==========  ==========  ==========  ==========
+pin at FF                            view setup  flat setup  view hold   flat hold
+===================================  ==========  ==========  ==========  ==========
+``u_frontend/config_rdata[21]``      766.9       779.7       15.0        -5.7
+``u_frontend/command_range_weight``  754.3       765.8       15.3        -6.7
+``u_frontend/config_rdata[0]``       767.9       780.4       15.5        -5.4
+===================================  ==========  ==========  ==========  ==========
+
+Inputs now agree within about 10 ps. The front end's outputs still read about 20 ps better in hold in the views
+than in flat timing, so the clock-to-output of the views is still to be checked. The flat setup miss is
+``detection_valid`` into the front end's queue gates, where the top's own sign-off also misses (-21.8 ps).

@@ -37,7 +37,12 @@ frontend-eco-5      sign-off    +15.9     0          +3.9        0           0  
 top-cts-6           clock tree  +0.5      -          +3.8        -           -           leaf groups, pin buffers
 top-eco-4           sign-off    met       0          met         0           0           VSS 1.61%, port skew 98 ps
 top-eco-5           sign-off    -35.4     -35.4      -3.3        0           0           OPEN, IR 1.13% and 1.48%
+tile-ecotest        ECO route   -         -          -           -           412,046     stopped, router crash
+top-cts-7           clock tree  +1.9      -          +3.9        -           -           scan tails, port buffers
+frontend-route-6    route       -7.3      -23.6      -2.1        0           0           927 hold buffers, 67.4%
+top-eco-7           sign-off    +10.2     0          -11.9       0           12,000+     two rounds, one session
+top-eco-8           sign-off    -21.8     -21.8      met         0           12,685      FAIL, routing faults
 ==================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 Records: ``trial-synthesis.rst``, ``tile-placement.rst``, ``frontend-placement.rst``, ``top-placement.rst``,
-``clock-tree.rst``, ``partition-routing.rst``, ``top-routing.rst``.
+``clock-tree.rst``, ``partition-routing.rst``, ``top-routing.rst``, ``frontend-scan-order.rst``, ``closure.rst``.

@@ -9,71 +9,81 @@ nearest static hit and streams the grid out. It is built in ASAP7 at 1.1 GHz wit
 ![Routed top](runs/images/oga_top_route.png)
 
 The routed top, 419 by 210 um: the front end and the PLL (south-west corner) in the west column, the four tiles,
-and the readout merge in the east column, under the M8 and M9 power mesh (run `top-eco-5`).
+and the readout merge in the east column, under the M8 and M9 power mesh. Each chain's scan pins sit on the die
+edge next to the partition that it serves (run `top-eco-8`).
 
 ## Status
 
-Every level is routed to GDS and has a whole `signoff run` in every mode (func, shift, capture), recorded in
-`runs/signoff.csv`. The front end signs off (PASS). The tile and the top end OPEN: each item that fails stands in
-`signoff/pending` with its figure, and the open items below say why. Figures come from the runs named in
-`runs/runs.rst` (`tile-eco-3`, `frontend-eco-5`, `top-eco-5`), made from the sources of commit 6ee36ad; later
-commits change only documents, the run record and the pending list.
+Not signed off. The tile signs off (PASS, whole run on `tile-eco-3`). The front end's last whole run passed on
+`frontend-eco-5`. The top's whole run on `top-eco-8` ended FAIL on routing, DRC, LVS and one setup path, which now
+stand in `signoff/pending` with their figures: its ECO's second round left 12,685 router-rule markers that the
+router itself did not report. The functional ECO of `readout_last` is scripted with its own sign-off
+configuration, but its run stopped in the router on that same database, so it is not built.
 
-RTL is frozen at every level from commit c13fba9, the last RTL change (the top's port paths). A later change to the
-frozen design goes in as an ECO, as the requirements' section on sign-off describes.
+Figures come from the runs named in `runs/runs.rst`. `top-eco-8` ran on the flow and constraints of commit
+e6b0939, and later commits add make targets, tests and documents only. The top's pending list was written after
+its run, which therefore ended FAIL rather than OPEN. `frontend-eco-5` predates this
+session's flow changes: the front end's committed flow now re-orders its chains after the tree, and that run
+(`frontend-route-6`, 927 hold buffers against 7,079, 67.4% routed against 71.5%) is routed but has had no ECO or
+sign-off yet, so the top still reads the `frontend-eco-5` views.
+
+RTL is frozen at every level from commit c13fba9. Later changes to the frozen design go in as an ECO, as the
+requirements' section on sign-off describes.
 
 | target (requirements) | measured | run or test | state |
 |---|---|---|---|
-| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +21.0 ps; front end +15.9 ps; top -35.4 ps on one path (`scan_in[1]` into a slot flop's scan input) | tile-eco-3, frontend-eco-5, top-eco-5 | partitions met; top open |
-| hold at FF, 8 ps | tile +3.8 ps; front end +3.9 ps; top -3.3 ps on one scan hop | same | partitions met; top open |
-| flat timing across the levels | func SS setup -136.2 ps (tile chain ends to `scan_out`), hold -25.0 ps func and -35.0 ps shift at FF into the front end's queue | tests/flat_sta on top-eco-5 | open |
-| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode and met on every data port; port-register skew 84.8 ps at the top against 45.45 ps | top-eco-5 | open (skew) |
+| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +21.0 ps; front end +15.9 ps; top -21.8 ps on one path (`detection_valid` into the front end) | tile-eco-3, frontend-eco-5, top-eco-8 | partitions met; top open |
+| hold at FF, 8 ps | tile +3.8 ps; front end +3.9 ps; top met in every mode | same | met |
+| flat timing across the levels | func SS setup -42.4 ps (`detection_valid` into the front end's queue gates), hold -6.7 ps at FF in every mode (into the front end's `config_rdata` and command pins) | tests/flat_sta on top-eco-8 | open |
+| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; port registers within sign-off's 45.45 ps window (clocks check passes) | top-eco-8 | met but for the setup path above |
 | detection to kernel written at most 16 cycles | 12 cycles | tests/latency | met in RTL |
 | one detection every 2 cycles (goal at most 2.0) | 1.975 cycles per detection | bench run workload | met |
-| SLVT at most 35% of cells | tile 21.5%, front end 3.2%, top 10.8%, chip 15.1% (tile four times) | tests/targets | met |
-| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement; 57.1% and 72.6% routed | tests/targets | met at placement |
+| SLVT at most 35% of cells | tile 21.5%, front end 3.2%, top 9.9%, chip 15.0% (tile four times) | tests/targets | met |
+| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement, within the 3 points that the specification allows for placement's resizing | tests/targets | met |
 | channels at most 12 um | widest 10.01 um, six channels | tests/targets | met |
-| partitions M1-M6, top M7, M8-M9 power | as built; routing and DRC clean at every level | sign-off routing, drc | met |
+| partitions M1-M6, top M7, M8-M9 power | as built; the tile and front end route clean, the top has 12,685 router-rule markers | sign-off routing, drc | open at the top |
 | static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.22% and 1.59% | sign-off ir, tests/targets | met |
-| PLL reference transition at most 40 ps | 12.3 ps at SS, 6.5 ps at FF | tests/targets | met |
-| idle power at most 15% of the workload's | 1.72 mW idle against 25.66 mW in the workload window, 6.69% (standard cells at TT, from gate-level activity of the final netlists) | tests/power | met |
-| full scan | 16 chains at the top (2 per tile of 1,492 flops, 7 in the front end of 1,592, top flops at the heads, one pclk chain), all shift with the traced length | tests/scan on the final netlists | met |
+| PLL reference transition at most 40 ps | 12.5 ps at SS, 6.7 ps at FF | tests/targets | met |
+| idle power at most 15% of the workload's | 1.72 mW idle against 25.66 mW in the workload window, 6.69% (top-eco-5) | tests/power | met (not run again on top-eco-8 before this landing) |
+| full scan | 16 chains at the top, 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail; one pclk chain), all shift with the traced length in 1,876 cycles | tests/scan on top-eco-8 | met |
+| die area goals | tile 11,175.6 um2 (at most 11,180), front end 11,929.8 (11,935), top 87,797 (87,800) | sign-off goals | met |
 
-DRC and LVS are clean at every level, with the PLL taken as a black box at the top. Coverage is 100% of lines and
-branches at every level and runs in CI. The four-state reset simulation finds no control output unknown after
-reset at any level (tests/xprop).
+Coverage is 100% of lines and branches at every level. The tile catches 18 of 20 control mutants with its access
+bench, which counts macro reads and writes against the reference model, and 13 of 20 with the main bench alone,
+which is what a release run counts. The four-state reset simulation finds no control output unknown after reset
+(tests/xprop, not run again this session).
 
 ## Open items
 
-Everything below is listed in `signoff/pending` with its figure.
+Everything below is listed in `signoff/pending` with its figure, or is an open issue of the project.
 
-- The top's whole run (`top-eco-5`) is OPEN on: setup -35.4 ps on one endpoint, where the top's scan stitch put a
-  readout slot flop at the head of chain 1, across the die from `scan_in[1]` (the functional mode times scan
-  ports at half the core period), on a wire at 408 ps of slew; hold -3.3 ps on one scan hop between activity
-  timer registers; five slews over 320 ps at SS (that wire and four distribution inverters that drive all four
-  tiles); and port-register skew of 84.8 ps at SS (a readout slot flop 85 ps early, `detection_seen` 72 ps late).
-  The ECO reroutes the whole top, and these came out of its reroute. A second ECO round, and chain heads chosen
-  near their pins, are the fixes; neither was run.
-- The top's `levels` item needs each partition's own run to pass on the same GDS; the tile's is OPEN.
-- The tile's control mutant bar: 13 of 20 caught against 14. The survivors change only macro read enables and
-  selects, rewrite a row with the data it already holds, or drop a write enable's reset that the core reset
-  flushes; no bench test tells them apart at the ports (the partition routing record, section Second ECO pass).
-- Flat timing (`tests/flat_sta`) fails where the partitions' views differ from their netlists: a view gives a
-  pin only the capacitance of the first cell inside, and the front end's clock tree about 30 ps less insertion
-  delay at FF than flat timing finds. The top's own sign-off passes these paths. Flat setup -136.2 ps (tile chain
-  ends to `scan_out`, timed at half the core period in functional mode) and hold -35.0 ps (into the front end's
-  queue) are open.
-- `readout_last` is not qualified by the readout port's reset stage, so after a core reset request it can stay
-  high while `readout_valid` is low (Design review, section Review of the top's port change). No beat moves. It was
-  found after RTL freeze and is left for an ECO.
-- The top's equivalence and RTL checks report the 15 partition scan inputs that the top's scan stitch rewires.
-  `[[inserted]]` names only top-level ports, so these are listed with a 'tool:' reason, and the scan shift
-  simulation through every chain stands in for them.
+- Top routing, DRC and LVS on `top-eco-8`: the ECO's second round routed with no violation by the router's own
+  count, but sign-off found 10,269 minimum-area markers on M2 and corner-spacing faults on M2 to M5, mostly in the
+  east column, and five wires missing from the GDS. `top-eco-5`, routed in one round, had none. The cause is not
+  isolated (Closure of the first full pass, section ECO rounds).
+- Top setup -21.8 ps at SS on `detection_valid` into the front end. The front end's views now carry their inner
+  wires and ask about 30 ps more of this path than before, and the ECO's own timing did not see the miss.
+- Flat timing: setup -42.4 ps on the same path and hold -6.7 ps into the front end's outputs' loads. The front
+  end's views still read its output pins about 20 ps better in hold than flat timing.
+- The front end's re-ordered chains (`frontend-route-6`) need their ECO, views and whole run, and the top then
+  needs its views again.
+- The functional ECO of `readout_last` (patch, script, bench test and the configuration `signoff/oga_top_eco.toml`)
+  is not built: its router stopped on `top-eco-8`. Its bench test fails on the frozen RTL and passes on the patched
+  copy.
+- `STATUS.velocity_busy` can never read 1, since the commit's APB write completes only after the computation. A
+  front-end patch that answers the commit at once is drafted (`eco/frontend/`), but it changes when a set counts
+  as committed, so it is not applied. `tests/eco/status.sh` fails on the frozen design and stays in as a listed
+  miss.
+- The tile's control mutant bar is met only with the access bench. A release run counts the main bench alone,
+  which catches 13 of 20.
+- Hand-off views (`make handoff`) expect the functional ECO's database and so are not built from this landing.
 
 ## Documents
 
-- `doc/specification.rst`: function, pipeline, clocking, resets, floorplan and sizes, and the die-area goals.
-- `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
+- `doc/specification.rst`: function, pipeline, clocking, resets, scan, floorplan and sizes, and the die-area goals.
+- `doc/interface.rst`: ports, registers, macro accesses and the outcome wherever requests meet.
+- `doc/integration.rst`: notes for the SoC team: pins, clocks, budgets, reset and PLL sequence, supplies, scan and
+  the views.
 - `doc/design_review.rst`: review findings, their fixes and the tests that cover them.
 - `runs/`: the run table, a record of each run that decided something, layout pictures, and `signoff.csv`, the
   figures that `signoff run --record` wrote.
@@ -89,7 +99,10 @@ OpenROAD-flow-scripts.
     make ci                 # what CI runs: sign-off source checks, coverage and mutants, partitions placed, early sign-off
     make signoff            # every level rebuilt, routed, repaired by ECO and signed off whole, then the own checks
     make tile-finish        # any ORFS stage of a level: tile-place, frontend-cts, top-finish
-    make tile-eco           # the ECO on a routed level: tile-eco, frontend-eco, top-eco
+    make tile-eco           # the ECO on a routed level, in rounds: tile-eco, frontend-eco, top-eco
+    make top-eco-functional # the functional ECO on the routed top, from the patches in eco/
+    make handoff            # every view that chip integration takes, into build/handoff
+    make pll-check          # the PLL views' arcs and their paths on the routed top, with its self-test
     make top-abstracts      # the partitions' LEF and per-corner Liberty views from their ECO databases
     make scan-check         # scan shift through every chain of the final netlists, with its self-test
     make xprop-check        # four-state reset simulation of the RTL, with its self-test
