@@ -1,9 +1,11 @@
 # ECO ON THE ROUTED DATABASE
-# One round of repair on the extracted wires of ECO_SOURCE, followed by a reroute, written as eco_roundN.odb. A
-# round that finds nothing to repair, or the round after the last (ECO_ROUNDS), fills the block instead and
-# writes the fill stage of the eco variant, from which the flow's final report and GDS steps run. The router
-# runs once a session: routed twice in one session, the top's second route reported no violation, but its
-# database held 11,000 minimum-area and corner-spacing faults at sign-off.
+# One round of repair on the extracted wires of ECO_SOURCE, followed by a reroute, written as eco_roundN.odb
+# and, filled, as eco_roundN_fill.odb. A round that finds nothing to repair, or the round after the last
+# (ECO_ROUNDS), takes the filled copy of the round before as the fill stage of the eco variant, from which the
+# flow's final report and GDS steps run. Every database is written before extract_parasitics, which drops the
+# router's patches: the top's ECO of top-eco-8 filled and wrote its last round after extracting it, and
+# sign-off's router check found 10,269 minimum-area markers on M2 and corner-spacing markers on M2 to M5 that
+# the router had not reported.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
@@ -82,11 +84,12 @@ if {$round > 1 && ($clean || $round > $rounds)} {
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
   # FILL
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  # The round before filled its database before anything extracted it.
+  set filled [file rootname $::env(ECO_SOURCE)]_fill.odb
+  if {![file exists $filled]} {
+    utl::error FLW 933 "$filled, the filled database of the last round, is missing."
+  }
+  file copy -force $filled $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
   exit
@@ -195,3 +198,9 @@ if {![design_is_routed]} {
 }
 close $record
 orfs_write_db $::env(RESULTS_DIR)/eco_round$round.odb
+
+# The filled copy, in case the next session finds nothing more to repair.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/eco_round${round}_fill.odb

@@ -179,6 +179,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before extraction, which drops the router's patches: written after it, a top's
+# database held 10,269 minimum-area faults on M2 that sign-off's router check found (top-eco-8).
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
 # PORT PATHS AFTER
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -189,7 +195,3 @@ foreach corner $::env(CORNERS) {
 }
 report_checks -path_delay max -to [get_ports {readout_last readout_valid}] -group_path_count 2 -format end
 report_checks -path_delay min -to [get_ports {readout_last readout_valid}] -group_path_count 2 -format end
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
