@@ -13,11 +13,6 @@ source $::env(ROOT_DIR)/flow/set_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(OGA_FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # One set of extraction rules serves both corners.
 source $::env(ROOT_DIR)/flow/via_resistance.tcl
@@ -34,6 +29,14 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read,
+# so it is read after the wires. Read before them, it picked a register 31 ps early, and the ECO of top-eco-8
+# read +9.6 ps on detection_valid where sign-off read -21.8 ps on the same database.
+set ::clock_tree_built 1
+read_sdc $::env(OGA_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # Pins, places and masters of every net, to find the nets that a round changed.
 proc oga_net_shapes {} {
