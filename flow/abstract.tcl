@@ -36,12 +36,16 @@ if {$stage >= 6} {
 
 # CONSTRAINTS
 # After the tree, the port budgets count from the mean register arrival, which the SDC measures as it is read.
-# The model would count the port driver into every arc it writes, so the driving cells are dropped here.
+# The model would count the port driver into every arc it writes, and the SDC's output load into every
+# clock-to-output arc (12 ps at FF on the front end's command outputs, which read that much better in hold than
+# flat timing did), so the driving cells and loads are dropped here. The top puts its own on each pin.
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+rename set_load {}
+proc set_load {args} {}
 read_sdc $::env(ROOT_DIR)/constraints/$design/func.sdc
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
