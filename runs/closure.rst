@@ -70,9 +70,31 @@ column where the hold buffers went, and the GDS lacks five database wires::
     fail rules/Min_Area/M2: 10269 in .../routing/violations.txt
     fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS
 
-``top-eco-5`` routed its single round clean. The second round starts its incremental global route from a
-database that the detailed router wrote, and we suspect its guides, but we did not isolate the cause. The
-functional ECO on ``top-eco-8`` stopped in its router on the same database (``Error2: bp.y() >= ep.y()``).
+``top-eco-5`` routed its single round clean. The cause is in the session that closed the rounds: it read the
+last round's routed database, extracted it to decide whether to stop, and then filled it and wrote it as the fill
+stage. ``extract_parasitics`` drops the router's patches (sign-off's own notes on the routing check say so), and the
+minimum-area and corner-spacing markers are where patches had been. ``top-eco-5`` had extracted its database
+before it routed, and wrote it right after the route and fill. We ran sign-off's routing check alone on
+``eco_round2.odb`` of ``top-eco-8``, which the router wrote before anything extracted it, in place of the final
+database (a copy of the configuration, ``--only routing``): it passed, with no marker. Now each round fills and
+writes its database before anything extracts it, and the closing session takes that filled copy
+(``flow/eco.tcl``). The functional ECO wrote its database after extracting it too, and now writes it before.
+
+The ECO's own timing had also read the wrong figures on the top's port paths. ``top-eco-8``'s last round read
++9.6 ps on ``detection_valid`` against the flow constraints, and sign-off -21.8 ps. The port budgets count from
+the register whose clock arrival is nearest the mean, which the SDC picks once, as it is read. The ECO read its
+SDC before its extracted wires, so it picked a register without wire delay. We timed the ``top-eco-8`` database at
+SS and FF with the flow constraints and the ECO's own extraction, in both orders:
+
+=====================================  ==========================================  ===============
+order                                  reference register                          setup (ps)
+=====================================  ==========================================  ===============
+SDC read before the wires (the ECO)    ``u_readout_merge.beats_loaded[0]``         +9.6
+SDC read after the wires (sign-off)    ``u_readout_merge.u_fifo.g_entry[4]...``    -21.1
+=====================================  ==========================================  ===============
+
+The func constraints at SS alone, as sign-off reads them, gave -21.8 ps with either extraction. The ECO now reads
+its SDC after the wires.
 
 Scan ports and chain tails
 --------------------------
@@ -121,6 +143,23 @@ pin at FF                            view setup  flat setup  view hold   flat ho
 ``u_frontend/config_rdata[0]``       767.9       780.4       15.5        -5.4
 ===================================  ==========  ==========  ==========  ==========
 
-Inputs now agree within about 10 ps. The front end's outputs still read about 20 ps better in hold in the views
-than in flat timing, so the clock-to-output of the views is still to be checked. The flat setup miss is
-``detection_valid`` into the front end's queue gates, where the top's own sign-off also misses (-21.8 ps).
+Inputs now agree within about 10 ps. The front end's outputs read about 20 ps better in hold in the views
+than in flat timing. We wrote the front end's FF view again from ``frontend-eco-5`` with one change at a time and
+read the clock-to-output of ``command_range_weight[12]`` at its smallest load (1.44 fF), in ps:
+
+==================================================  ===========  ===========
+FF view of the front end                            rise         fall
+==================================================  ===========  ===========
+as written for ``top-eco-8``                        220.8        220.8
+without the SDC's 10 fF output load                 207.9        208.8
+also without the SDC's derates                      207.9        208.8
+the front end alone, min path (early derate)        184.1        -
+the front end alone, max path (late derate)         -            217.4
+==================================================  ===========  ===========
+
+``write_timing_model`` counted the SDC's 10 fF output load into every clock-to-output arc, and the views now drop
+it as they drop the driving cells. It ignores the derates, and its arcs lie near the late analysis without derate
+(fall: 208.8 ps against 217.4 / 1.05 = 207.1 ps), above the early path (rise: 207.9 ps against 184.1 / 0.95 =
+193.8 ps). So about 14 ps of hold is still optimistic at the front end's outputs at FF. ``write_timing_model`` has
+no option for the early path, so the top's ECO keeps 10 ps of hold margin beyond the flow's 4 ps, and flat timing
+is the check.
