@@ -26,10 +26,6 @@ if {$round == 1} {
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/eco_source_$round.spef
 write_spef $spef
-# Every net takes its extracted wires from the SPEF. The estimate ahead of it is for the nets that the repair
-# makes: without it the repair warned "no estimated parasitics. Using wire load models", and in top-eco-9 the
-# hold buffers of the second round cost 34 ps of setup once routed, on a path whose setup the repair had kept.
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }

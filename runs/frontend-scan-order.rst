@@ -93,7 +93,7 @@ stage reported::
     [INFO RSZ-0032] Inserted 927 hold buffers.
 
 =====================================  ===================  ===================
-figure                                 frontend-route-1     frontend-route-2
+figure                                 frontend-route-1     frontend-route-6
 =====================================  ===================  ===================
 utilization, placed                    61.3%                61.3%
 hold buffers at the tree               7,079                927
@@ -111,17 +111,39 @@ setup WNS at route (SS)                -8.2 ps (sign-off)   -7.3 ps (flow)
 hold WNS at route                      -20.9 ps (sign-off)  -2.1 ps (flow, FF)
 =====================================  ===================  ===================
 
-The routed figures of ``frontend-route-2`` come from the flow's own SDC with the routed SPEF read for each corner,
+The routed figures of ``frontend-route-6`` come from the flow's own SDC with the routed SPEF read for each corner,
 while those of ``frontend-route-1`` are sign-off's. They are not strictly comparable. At route, four setup
 endpoints miss (-23.6 ps in all, into ``u_issue.command_argument``) and nine hold endpoints
 miss at the fast corner (-8.0 ps in all), all of them D pins. No scan input misses. The scan shift simulation of
 the routed netlist passed (seven chains of 1,592, shifted in 1,720 cycles), and ``scan_chains.txt`` matches the
 chains traced from it.
 
+ECO and sign-off
+----------------
+
+``frontend-eco-6`` ran the ECO of commit 7700cf9 on ``frontend-route-6``. Its first round found 641 hold endpoints
+and inserted 606 hold buffers, and rerouted 1,253 changed nets. The second session found nothing to repair
+(+9.6 ps setup and +3.3 ps hold against the flow constraints, no slew or capacitance miss), so the ECO stopped
+after one round (``eco_rounds.txt``).
+
+=====================================  ===================  ===================
+figure                                 frontend-eco-5       frontend-eco-6
+=====================================  ===================  ===================
+hold buffers at the tree               7,079                927
+hold buffers in the ECO                1,642                606
+cell area                              8,268.4 um2          7,717.3 um2
+utilization, routed                    72.6%                67.8%
+sign-off setup, worst (SS)             +15.9 ps             +9.6 ps
+sign-off hold, worst (FF)              +3.9 ps              +3.3 ps
+=====================================  ===================  ===================
+
+Sign-off's whole run on ``frontend-eco-6`` passed every check but ``record``, whose cell area had moved by more
+than 2% from the recorded figure, so the run was repeated with ``--record`` (``runs/runs.rst``). Equivalence, the
+RTL check and the scan shift simulation ran on the result as part of it.
+
 Open items
 ----------
 
-* The ECO and sign-off have not been run on this database. The figures above stop at the routed database.
 * ``make frontend-cts`` would have rebuilt the front end from synthesis, since the sources are newer than its
   results. The run used ``do-cts``, ``do-route``, ``do-finish`` and ``do-gds`` on the existing placement.
 * Two hops into gated ``u_nearest`` branches still miss hold at the slow corner before repair (-72 and -60 ps).
