@@ -138,8 +138,9 @@ sign-off hold, worst (FF)              +3.9 ps              +3.3 ps
 =====================================  ===================  ===================
 
 Sign-off's whole run on ``frontend-eco-6`` passed every check but ``record``, whose cell area had moved by more
-than 2% from the recorded figure, so the run was repeated with ``--record`` (``runs/runs.rst``). Equivalence, the
-RTL check and the scan shift simulation ran on the result as part of it.
+than 2% from the recorded figure, so the run was repeated with ``--record`` (``runs/runs.rst``). Equivalence and
+the RTL check are part of that run. The scan shift simulation (``tests/scan/run.sh oga_frontend``) passed on its
+netlist: seven chains of 1,592 flops, shifted in 1,720 cycles.
 
 Open items
 ----------

@@ -42,6 +42,8 @@ top-cts-7           clock tree  +1.9      -          +3.9        -           -  
 frontend-route-6    route       -7.3      -23.6      -2.1        0           0           927 hold buffers, 67.4%
 top-eco-7           sign-off    +10.2     0          -11.9       0           12,000+     two rounds, one session
 top-eco-8           sign-off    -21.8     -21.8      met         0           12,685      FAIL, routing faults
+top-eco-9           sign-off    -34.0     -34.2      +9.4        0           0           FAIL, port skew 49.1 ps
+frontend-eco-6      sign-off    +9.6      0          +3.3        0           0           PASS, 67.8%
 ==================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 Records: ``trial-synthesis.rst``, ``tile-placement.rst``, ``frontend-placement.rst``, ``top-placement.rst``,
