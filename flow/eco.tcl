@@ -156,7 +156,18 @@ if {$round > 1} {
 }
 
 repair_design -slew_margin $slew_margin -cap_margin 5
-repair_timing_helper
+
+# Hold repair puts each buffer midway between driver and load, and costs it with no wire on the new nets. In
+# top-eco-9 and top-eco-10 the buffers of a round's hold repair cost 30 to 35 ps of setup once routed, on paths
+# whose setup the repair had kept above its 15 ps margin. Where ECO_HOLD_SETUP_MARGIN is set, setup is repaired
+# first, and hold buffers then go only where that much setup slack is left.
+if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)]} {
+  repair_timing_helper -setup
+  log_cmd repair_timing -hold -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} else {
+  repair_timing_helper
+}
 
 # Only new and resized cells move in legalization.
 set locked {}

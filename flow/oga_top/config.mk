@@ -69,6 +69,10 @@ export ECO_SLEW_MARGIN = 20
 # top-eco-7 ended with 4.9 ps of hold in the ECO's own timing and -2.3 ps at FF in sign-off's functional mode,
 # so the top's ECO repairs hold with 10 ps beyond the flow's margin.
 export ECO_HOLD_MARGIN = 10
+# In top-eco-9 and top-eco-10 each round's hold buffers on the trunk from a readout slot flag to a tile's clock
+# gate (shared with its activity timer, whose late clock wants the hold) cost 30 to 35 ps of setup once routed,
+# against the 15 ps margin that the repair kept. Hold buffers now go only where 45 ps of setup slack is left.
+export ECO_HOLD_SETUP_MARGIN = 45
 
 # GDS
 # The PLL is a black box with no layout here, and the grid macros inside the partitions have none either.
