@@ -249,6 +249,28 @@ mode, so the test modes do not time a path that ends inside a partition's input.
 closer to flat timing than the sign-off views, and with them the top misses setup at SS by up to 113 ps, so the
 SoC should time the block with the hand-off's views or flat.
 
+The views have since been written from extraction read back into the timer, without the SDC's driving cells and
+output loads, one corner a session. On ``top-eco-10``, with the views of ``tile-eco-3`` and ``frontend-eco-6``,
+flat timing (``tests/flat_sta``) sets the worst partition pins of each corner against the views, in ps:
+
+======  =================================  ==========  ==========  ==========  ==========
+corner  pin                                view setup  flat setup  view hold   flat hold
+======  =================================  ==========  ==========  ==========  ==========
+SS      ``u_frontend/detection_valid``     -8.8        -29.2       80.7        63.3
+SS      ``u_frontend/detection_data[21]``  139.0       118.8       111.9       94.9
+SS      ``u_frontend/config_rdata[0]``     655.8       652.0       66.5        49.8
+FF      ``u_frontend/config_rdata[31]``    768.3       767.0       14.8        6.1
+FF      ``u_frontend/command_beam_index``  752.5       751.3       15.5        5.2
+FF      ``u_frontend/detection_valid``     242.1       230.0       23.6        11.3
+======  =================================  ==========  ==========  ==========  ==========
+
+The views still read the front end's inputs 12 ps (FF) to 20 ps (SS) better in setup, and its outputs 9 to 17 ps
+better in hold, than flat timing. ``write_timing_model`` leaves out the partition's own 5% derates, so its
+internal clock and data paths carry no on-chip variation. Flat timing on ``top-eco-10`` passes hold in every
+mode (+2.2 ps at FF) and misses setup at SS by 29.2 ps on ``detection_valid``. Until the views carry the
+derates, the SoC should keep about 20 ps of margin on paths that end at the block's input ports into the front
+end, or time the block flat.
+
 Scan
 ----
 
@@ -325,13 +347,13 @@ Each chain's pins sit next to the partition that it serves. Positions are the pi
 Open items
 ----------
 
-The project's pending list holds each of these with its figure (``top-eco-8``).
+The project's pending list holds each of these with its figure (``top-eco-10``).
 
-* The top's ECO left 12,685 router-rule markers and five wires missing from the GDS in its second round, so the
-  top's routing, DRC and LVS are open. ``top-eco-5``, routed in one round, was clean.
-* Setup of -21.8 ps at SS on ``detection_valid`` into the front end, and in flat timing -42.4 ps on the same path
-  and hold of -6.7 ps into loads of the front end's outputs. The front end's views read its output pins about
-  20 ps better in hold than flat timing does (View and flat timing).
+* Setup of -8.7 ps at SS on ``detection_valid`` into the front end, and in flat timing -29.2 ps on the same
+  path. The views read the front end's inputs up to 20 ps better in setup than flat timing (View and flat
+  timing).
+* One port register, ``u_readout_stage.stage[1]``, is clocked 49.4 ps after the core clock's mean arrival at SS,
+  against 45.45 ps.
 * The functional ECO of ``readout_last`` is scripted but not built, so the views above come from the design
   without it, where ``readout_last`` can stay high while ``readout_valid`` is low after a core reset request.
 * ``STATUS.velocity_busy`` always reads 0.

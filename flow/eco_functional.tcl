@@ -166,9 +166,40 @@ foreach net $changed {
 utl::info FLW 949 "Rerouting [join [lmap net $changed {$net getName}] {, }]."
 
 # ROUTING
+# On top-eco-10 the router stopped with DRT-1231 (a scan pin of a readout slot flop without an access point), on
+# a net that the patch does not touch. That net loses its wires too and the route runs again, at most three times.
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_functional_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_functional_maze.log -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_functional_route_drc.rpt \
+         -output_maze $::env(RESULTS_DIR)/eco_functional_maze.log -verbose 1} message]} {
+    break
+  }
+  # The error carries only its code; the pin stands in the run's log.
+  set log_text ""
+  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+    catch {
+      set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+      set log_text [read $log]
+      close $log
+    }
+  }
+  set found [regexp -all -inline {Pin (\S+) does not have access point} "$log_text\n$message"]
+  if {$attempt >= 3 || ![llength $found]} {
+    utl::error FLW 951 "ECO routing stopped: $message"
+  }
+  set pin_name [lindex $found end]
+  set pin_name [string map {\\ {}} $pin_name]
+  set slash [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 952 "ECO routing stopped at $pin_name, whose instance is not found: $message"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::warn FLW 953 "Routing again after DRT-1231 at $pin_name, without the wires of [$net getName]."
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_functional_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 950 "The ECO left nets unrouted."

@@ -52,20 +52,21 @@ router takes every net that has a guide as its own, and the incremental global r
 The ECO now works in rounds: each round repairs on the extraction of what the last one routed, then routes the
 block again, until the extraction shows nothing to repair or two rounds have run. Unchanged cells are locked
 during legalization, so only new and resized cells move. Each round is written to ``eco_rounds.txt`` in the
-level's reports. The top's rounds converged in its own timing:
+level's reports. In ``top-eco-8`` the top's rounds seemed to converge in its own timing, which read its port
+paths from the wrong register (see below):
 
-==========================  ==========  ==========  ======  ==============
-top-eco-8, flow constraints  setup (ps)  hold (ps)   slews   nets changed
-==========================  ==========  ==========  ======  ==============
-as routed                   +30.5       -13.9       1       3,969
-after round 1               -15.9       -7.8        0       391
-after round 2               +9.6        +9.6        0       -
-==========================  ==========  ==========  ======  ==============
+============================  ==========  ==========  ======  ==============
+top-eco-8, flow constraints   setup (ps)  hold (ps)   slews   nets changed
+============================  ==========  ==========  ======  ==============
+as routed                     +30.5       -13.9       1       3,969
+after round 1                 -15.9       -7.8        0       391
+after round 2                 +9.6        +9.6        0       -
+============================  ==========  ==========  ======  ==============
 
-This is not closed. In ``top-eco-7`` both rounds routed in one session, and in ``top-eco-8`` each round had a
-session of its own. The router reported no violation at the end of any round, but sign-off's routing check found
-12,685 markers in ``top-eco-8`` (10,269 minimum-area on M2, corner spacing on M2 to M5), 7,819 of them in the east
-column where the hold buffers went, and the GDS lacks five database wires::
+In ``top-eco-7`` both rounds routed in one session, and in ``top-eco-8`` each round had a session of its own. The
+router reported no violation at the end of any round, but sign-off's routing check found 12,685 markers in
+``top-eco-8`` (10,269 minimum-area on M2, corner spacing on M2 to M5), 7,819 of them in the east column where the
+hold buffers went, and the GDS lacks five database wires::
 
     fail rules/Min_Area/M2: 10269 in .../routing/violations.txt
     fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS
@@ -96,6 +97,42 @@ SDC read after the wires (sign-off)    ``u_readout_merge.u_fifo.g_entry[4]...`` 
 The func constraints at SS alone, as sign-off reads them, gave -21.8 ps with either extraction. The ECO now reads
 its SDC after the wires.
 
+Rounds after these fixes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``top-eco-9`` (commit 7700cf9) ran the fixed ECO on the views of the time, and ``top-eco-10`` (commit b929a49, up
+to three rounds) on the views of ``frontend-eco-6``. The rounds, against the flow constraints, in ps:
+
+==========================  ==========  ==========  ==========  ==========
+after                       top-eco-9   (hold)      top-eco-10  (hold)
+==========================  ==========  ==========  ==========  ==========
+as routed                   +6.3        -13.9       -3.5        -13.9
+round 1                     -12.4       -11.0       -20.3       -11.0
+round 2                     -34.0       +9.7        -31.8       +10.9
+round 3                     -           -           -8.6        +12.1
+==========================  ==========  ==========  ==========  ==========
+
+Sign-off's routing, DRC and LVS pass on both, so the pending rows for them go. Setup still moved after each
+reroute. After round 2 of either run, the worst path ran from ``u_readout_merge.read_valid[2]`` to the enable of
+``g_tile_gate[2]``'s clock gate through five hold buffers of 29 to 60 ps each at SS. The trunk is shared with
+the tile's activity timer, whose flops are clocked late and missed hold by 11 ps at FF. Hold repair puts a
+buffer midway between driver and load, costed with no wire on the new net, and kept the 15 ps setup margin in
+its own estimate. The ECO now repairs setup first and then hold with its own setup margin
+(``ECO_HOLD_SETUP_MARGIN``, 45 ps at the top). In ``top-eco-10`` that setting was in force for round 3 only, and
+round 3 placed its 82 hold buffers elsewhere: the gate path did not come back.
+
+Round 3 of ``top-eco-10`` ran twice. Its first session stopped after routing (``wrong # args`` at the write of
+its database), because ``flow/eco.tcl`` was edited while it ran and Tcl reads a script as it goes. It was run
+again from ``eco_round2.odb`` with the edited script, followed by the closing session and the flow's final
+report and GDS. ``eco_rounds.txt`` therefore lists round 2 twice. A clean ``make top-eco`` applies the hold
+setup margin in every round, which no run has done yet.
+
+The worst setup path that is left is ``detection_valid`` into the front end (-8.7 ps at SS in sign-off). The port
+buffer, one hold buffer and the AND3 that qualifies the valid take about 60 ps from the pin, and the front end's
+view asks for about 98 ps of setup at its pin. The hold buffer is for the test modes, where the link counts from
+``ref_clk``'s mean and the ECO's hold margin of 14 ps binds (13.8 ps after repair). The repairs of rounds 2
+and 3 of ``top-eco-10`` stopped at -8.2 and -8.3 ps, with ``makeBufferedNet failed for driver input666/Y``.
+
 Scan ports and chain tails
 --------------------------
 
@@ -123,17 +160,18 @@ sign-off's clocks check passes in ``top-eco-8`` (port-register skew had been 84.
 Views against flat timing
 -------------------------
 
-Flat timing on ``top-eco-8`` with the new views (``tests/flat_sta``), in ps:
+Flat timing (``tests/flat_sta``), in ps:
 
-================================  ===============  ===============
-figure                            top-eco-5        top-eco-8
-================================  ===============  ===============
-func SS setup                     -136.2           -42.4
-func FF hold                      -25.0            -6.7
-shift and capture FF hold         -35.0            -6.7
-================================  ===============  ===============
+================================  ===============  ===============  ===============
+figure                            top-eco-5        top-eco-8        top-eco-10
+================================  ===============  ===============  ===============
+func SS setup                     -136.2           -42.4            -29.2
+func FF hold                      -25.0            -6.7             +2.2
+shift and capture FF hold         -35.0            -6.7             +2.2
+================================  ===============  ===============  ===============
 
-The worst partition pins by the views' own hold slack, set against flat timing (``boundary_fast.txt``):
+The worst partition pins by the views' own hold slack, set against flat timing (``boundary_fast.txt``), on
+``top-eco-8``:
 
 ===================================  ==========  ==========  ==========  ==========
 pin at FF                            view setup  flat setup  view hold   flat hold
@@ -163,3 +201,45 @@ it as they drop the driving cells. It ignores the derates, and its arcs lie near
 193.8 ps). So about 14 ps of hold is still optimistic at the front end's outputs at FF. ``write_timing_model`` has
 no option for the early path, so the top's ECO keeps 10 ps of hold margin beyond the flow's 4 ps, and flat timing
 is the check.
+
+With the output load dropped (``top-eco-10``, views of ``tile-eco-3`` and ``frontend-eco-6``), the outputs read
+within 4 ps of flat timing in setup and 9 to 10 ps better in hold at FF (17 ps at SS), and flat hold passes in
+every mode. The
+inputs still read better in the views, by about 12 ps at FF and 20 ps at SS in setup, which fits the
+partition's own clock and data paths without their 5% derates:
+
+=================================  ==========  ==========  ==========  ==========
+pin, ``top-eco-10``                view setup  flat setup  view hold   flat hold
+=================================  ==========  ==========  ==========  ==========
+FF ``config_rdata[31]`` (output)   768.3       767.0       14.8        6.1
+FF ``command_beam_index[15]``      752.5       751.3       15.5        5.2
+FF ``detection_valid``             242.1       230.0       23.6        11.3
+SS ``detection_valid``             -8.8        -29.2       80.7        63.3
+SS ``detection_data[21]``          139.0       118.8       111.9       94.9
+=================================  ==========  ==========  ==========  ==========
+
+The flat setup miss is ``detection_valid`` into the clock-gate enables of the front end's queue entries (-29.2 ps,
+three endpoints), the path that the top's sign-off misses by -8.7 ps.
+
+
+What is left
+------------
+
+``detection_valid`` into the front end has now been tried three times at the top, each with a different fix in
+place, and still misses:
+
+==============  =====================================================  ==============  ==============
+run             change                                                 sign-off (ps)   flat (ps)
+==============  =====================================================  ==============  ==============
+``top-eco-8``   views with their inner wires, ECO in rounds            -21.8           -42.4
+``top-eco-9``   ECO reads its SDC after the wires                      -0.2 (own)      not run
+``top-eco-10``  views without output load, ``frontend-eco-6``, three   -8.7            -29.2
+                rounds
+==============  =====================================================  ==============  ==============
+
+The ``top-eco-9`` figure is our own timing of its final database, with the functional constraints at SS and the
+ECO's extraction (its sign-off's worst path was the clock-gate path above, at -34.0 ps). The path is short at the top, and its window is narrow at both ends: setup
+in the functional mode against the front end's view, and hold in the test modes, where the link counts from
+``ref_clk`` and a hold buffer stands in it. The views' missing derates take about 20 ps of that window at SS
+in flat timing. The next step is views that carry the partition's own on-chip variation, or a shorter input
+path inside the front end; neither has been tried.

@@ -44,6 +44,7 @@ top-eco-7           sign-off    +10.2     0          -11.9       0           12,
 top-eco-8           sign-off    -21.8     -21.8      met         0           12,685      FAIL, routing faults
 top-eco-9           sign-off    -34.0     -34.2      +9.4        0           0           FAIL, port skew 49.1 ps
 frontend-eco-6      sign-off    +9.6      0          +3.3        0           0           PASS, 67.8%
+top-eco-10          sign-off    -8.7      -8.7       +12.1       0           0           FAIL, port skew 49.4 ps
 ==================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 Records: ``trial-synthesis.rst``, ``tile-placement.rst``, ``frontend-placement.rst``, ``top-placement.rst``,

@@ -10,42 +10,47 @@ nearest static hit and streams the grid out. It is built in ASAP7 at 1.1 GHz wit
 
 The routed top, 419 by 210 um: the front end and the PLL (south-west corner) in the west column, the four tiles,
 and the readout merge in the east column, under the M8 and M9 power mesh. Each chain's scan pins sit on the die
-edge next to the partition that it serves (run `top-eco-8`).
+edge next to the partition that it serves (run `top-eco-10`).
 
 ## Status
 
-Not signed off. The tile signs off (PASS, whole run on `tile-eco-3`). The front end's last whole run passed on
-`frontend-eco-5`. The top's whole run on `top-eco-8` ended FAIL on routing, DRC, LVS and one setup path, which now
-stand in `signoff/pending` with their figures: its ECO's second round left 12,685 router-rule markers that the
-router itself did not report. The functional ECO of `readout_last` is scripted with its own sign-off
-configuration, but its run stopped in the router on that same database, so it is not built.
+Not signed off. The tile signs off (PASS, whole run on `tile-eco-3`), and so does the front end (PASS, whole run
+on `frontend-eco-6`, with its scan chains re-ordered after the tree). The top's whole run on `top-eco-10` ended
+FAIL: one setup path misses by 8.7 ps (`detection_valid` into the front end), and one port register lies 49.4 ps
+from its clock's mean against sign-off's 45.45 ps window. Routing, DRC and LVS are clean at the top. They failed
+in that run only because the pending list still held their rows from `top-eco-8`; the cause of those faults was
+found and fixed (extraction dropped the router's patches before the ECO wrote its database). The pending list was
+written after the run, which is why it ended FAIL rather than OPEN. Every other check passed, including `levels`,
+`equiv`, `rtl`, `crossings`, `electrical` and `ir`. Flat timing across the levels passes hold in every mode and
+misses setup by 29.2 ps on the same `detection_valid` path. The functional ECO of `readout_last` is scripted
+with its own sign-off configuration, but it is not built: its router stopped on `top-eco-10` (DRT-1231, a pin
+without an access point).
 
-Figures come from the runs named in `runs/runs.rst`. `top-eco-8` ran on the flow and constraints of commit
-e6b0939, and later commits add make targets, tests and documents only. The top's pending list was written after
-its run, which therefore ended FAIL rather than OPEN. `frontend-eco-5` predates this
-session's flow changes: the front end's committed flow now re-orders its chains after the tree, and that run
-(`frontend-route-6`, 927 hold buffers against 7,079, 67.4% routed against 71.5%) is routed but has had no ECO or
-sign-off yet, so the top still reads the `frontend-eco-5` views.
+Figures come from the runs named in `runs/runs.rst`. `frontend-eco-6` ran on the flow of commit 7700cf9.
+`top-eco-10` ran its first two ECO rounds on the flow of commit b929a49, and its third round on that of commit
+ce0e6a2, which repairs hold after setup with a setup margin of its own. A clean `make top-eco` applies that
+margin in every round, which no run has done yet (Closure of the first full pass, section Rounds after these
+fixes). `tile-eco-3` predates this session's changes to the ECO, which the tile has not run again.
 
 RTL is frozen at every level from commit c13fba9. Later changes to the frozen design go in as an ECO, as the
 requirements' section on sign-off describes.
 
 | target (requirements) | measured | run or test | state |
 |---|---|---|---|
-| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +21.0 ps; front end +15.9 ps; top -21.8 ps on one path (`detection_valid` into the front end) | tile-eco-3, frontend-eco-5, top-eco-8 | partitions met; top open |
-| hold at FF, 8 ps | tile +3.8 ps; front end +3.9 ps; top met in every mode | same | met |
-| flat timing across the levels | func SS setup -42.4 ps (`detection_valid` into the front end's queue gates), hold -6.7 ps at FF in every mode (into the front end's `config_rdata` and command pins) | tests/flat_sta on top-eco-8 | open |
-| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; port registers within sign-off's 45.45 ps window (clocks check passes) | top-eco-8 | met but for the setup path above |
+| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +21.0 ps; front end +9.6 ps; top -8.7 ps on one path (`detection_valid` into the front end) | tile-eco-3, frontend-eco-6, top-eco-10 | partitions met; top open |
+| hold at FF, 8 ps | tile +3.8 ps; front end +3.3 ps; top +12.1 ps | same | met |
+| flat timing across the levels | func SS setup -29.2 ps over 3 endpoints (`detection_valid` into the front end's queue-entry clock gates); hold +2.2 ps at FF, met in every mode | tests/flat_sta on top-eco-10 | setup open, hold met |
+| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; one of 521 port registers (`u_readout_stage.stage[1]`) 49.4 ps from the mean at SS against sign-off's 45.45 ps window | top-eco-10 | open: that register and the setup path above |
 | detection to kernel written at most 16 cycles | 12 cycles | tests/latency | met in RTL |
 | one detection every 2 cycles (goal at most 2.0) | 1.975 cycles per detection | bench run workload | met |
-| SLVT at most 35% of cells | tile 21.5%, front end 3.2%, top 9.9%, chip 15.0% (tile four times) | tests/targets | met |
-| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement, within the 3 points that the specification allows for placement's resizing | tests/targets | met |
+| SLVT at most 35% of cells | tile 21.5%, front end 3.8%, top 9.9%, chip 15.6% (tile four times) | tests/targets on top-eco-10 | met |
+| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement, within the 3 points that the specification allows for placement's resizing (67.8% routed in the front end, 72.6% before its chains were re-ordered) | tests/targets | met |
 | channels at most 12 um | widest 10.01 um, six channels | tests/targets | met |
-| partitions M1-M6, top M7, M8-M9 power | as built; the tile and front end route clean, the top has 12,685 router-rule markers | sign-off routing, drc | open at the top |
-| static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.22% and 1.59% | sign-off ir, tests/targets | met |
+| partitions M1-M6, top M7, M8-M9 power | as built; every level routes clean (router check, DRC and LVS) | sign-off routing, drc, lvs | met |
+| static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.22% and 1.57% | sign-off ir, tests/targets on top-eco-10 | met |
 | PLL reference transition at most 40 ps | 12.5 ps at SS, 6.7 ps at FF | tests/targets | met |
 | idle power at most 15% of the workload's | 1.75 mW idle against 25.67 mW in the workload window, 6.80% (standard cells at TT, gate-level activity of the final netlists) | tests/power on top-eco-8 | met |
-| full scan | 16 chains at the top, 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail; one pclk chain), all shift with the traced length in 1,876 cycles | tests/scan on top-eco-8 | met |
+| full scan | 16 chains at the top, 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail; one pclk chain), all shift with the traced length in 1,876 cycles; the front end's seven re-ordered chains shift alone in 1,720 | tests/scan on top-eco-10 | met |
 | die area goals | tile 11,175.6 um2 (at most 11,180), front end 11,929.8 (11,935), top 87,797 (87,800) | sign-off goals | met |
 
 Coverage is 100% of lines and branches at every level. The tile catches 18 of 20 control mutants with its access
@@ -57,19 +62,20 @@ which is what a release run counts. The four-state reset simulation finds no con
 
 Everything below is listed in `signoff/pending` with its figure, or is an open issue of the project.
 
-- Top routing, DRC and LVS on `top-eco-8`: the ECO's second round routed with no violation by the router's own
-  count, but sign-off found 10,269 minimum-area markers on M2 and corner-spacing faults on M2 to M5, mostly in the
-  east column, and five wires missing from the GDS. `top-eco-5`, routed in one round, had none. The cause is not
-  isolated (Closure of the first full pass, section ECO rounds).
-- Top setup -21.8 ps at SS on `detection_valid` into the front end. The front end's views now carry their inner
-  wires and ask about 30 ps more of this path than before, and the ECO's own timing did not see the miss.
-- Flat timing: setup -42.4 ps on the same path and hold -6.7 ps into the front end's outputs' loads. The front
-  end's views still read its output pins about 20 ps better in hold than flat timing.
-- The front end's re-ordered chains (`frontend-route-6`) need their ECO, views and whole run, and the top then
-  needs its views again.
+- Top setup -8.7 ps at SS on `detection_valid` into the front end (`top-eco-10`). The port buffer, a hold buffer
+  for the test modes and the AND3 that qualifies the valid take about 60 ps, the front end's view asks for about
+  98 ps of setup at its pin, and the ECO's repair stopped at -8.3 ps in each of its last two rounds. Flat timing
+  misses the same path by 29.2 ps: the views leave out the partition's own 5% derates, since
+  `write_timing_model` ignores them, and read its inputs about 20 ps better in setup at SS.
+- Port-register skew at the top: `u_readout_stage.stage[1]` is clocked 49.4 ps after the mean at SS, against
+  45.45 ps (49.1 ps in `top-eco-9`). The tree stage held it within 20 ps at its estimate; the ECO routes the clock
+  nets again in every round, which we suspect but have not shown to be the cause.
+- No ECO run has yet applied the hold repair's own setup margin in every round (`top-eco-10` had it in round 3
+  only).
 - The functional ECO of `readout_last` (patch, script, bench test and the configuration `signoff/oga_top_eco.toml`)
-  is not built: its router stopped on `top-eco-8`. Its bench test fails on the frozen RTL and passes on the patched
-  copy.
+  is not built: its router stopped on `top-eco-10` with DRT-1231. The script now routes again without the wires of
+  the net named in that error, which has not been run to its end. Its bench test fails on the frozen RTL and
+  passes on the patched copy.
 - `STATUS.velocity_busy` can never read 1, since the commit's APB write completes only after the computation. A
   front-end patch that answers the commit at once is drafted (`eco/frontend/`), but it changes when a set counts
   as committed, so it is not applied. `tests/eco/status.sh` fails on the frozen design and stays in as a listed
@@ -77,6 +83,7 @@ Everything below is listed in `signoff/pending` with its figure, or is an open i
 - The tile's control mutant bar is met only with the access bench. A release run counts the main bench alone,
   which catches 13 of 20.
 - Hand-off views (`make handoff`) expect the functional ECO's database and so are not built from this landing.
+- No `make signoff` has run from a clean checkout, so release 1.0 is not made.
 
 ## Documents
 
