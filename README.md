@@ -49,7 +49,7 @@ requirements' section on sign-off describes.
 | partitions M1-M6, top M7, M8-M9 power | as built; every level routes clean (router check, DRC and LVS) | sign-off routing, drc, lvs | met |
 | static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.22% and 1.57% | sign-off ir, tests/targets on top-eco-10 | met |
 | PLL reference transition at most 40 ps | 12.5 ps at SS, 6.7 ps at FF | tests/targets | met |
-| idle power at most 15% of the workload's | 1.75 mW idle against 25.67 mW in the workload window, 6.80% (standard cells at TT, gate-level activity of the final netlists) | tests/power on top-eco-8 | met |
+| idle power at most 15% of the workload's | 1.74 mW idle against 25.67 mW in the workload window, 6.80% (standard cells at TT, gate-level activity of the final netlists) | tests/power on top-eco-10 | met |
 | full scan | 16 chains at the top, 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail; one pclk chain), all shift with the traced length in 1,876 cycles; the front end's seven re-ordered chains shift alone in 1,720 | tests/scan on top-eco-10 | met |
 | die area goals | tile 11,175.6 um2 (at most 11,180), front end 11,929.8 (11,935), top 87,797 (87,800) | sign-off goals | met |
 
