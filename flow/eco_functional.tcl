@@ -187,10 +187,14 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 3 || ![llength $found]} {
     utl::error FLW 951 "ECO routing stopped: $message"
   }
+  # The database keeps the escaped brackets that the log shows; the plain name is tried as well.
   set pin_name [lindex $found end]
-  set pin_name [string map {\\ {}} $pin_name]
   set slash [string last / $pin_name]
-  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 952 "ECO routing stopped at $pin_name, whose instance is not found: $message"
   }

@@ -74,7 +74,8 @@ Everything below is listed in `signoff/pending` with its figure, or is an open i
   only).
 - The functional ECO of `readout_last` (patch, script, bench test and the configuration `signoff/oga_top_eco.toml`)
   is not built: its router stopped on `top-eco-10` with DRT-1231. The script now routes again without the wires of
-  the net named in that error, which has not been run to its end. Its bench test fails on the frozen RTL and
+  the net named in that error. Its first run of that stopped, because the database keeps the escaped instance
+  name; the lookup was corrected and checked on the database, but the ECO was not run again. Its bench test fails on the frozen RTL and
   passes on the patched copy.
 - `STATUS.velocity_busy` can never read 1, since the commit's APB write completes only after the computation. A
   front-end patch that answers the commit at once is drafted (`eco/frontend/`), but it changes when a set counts
