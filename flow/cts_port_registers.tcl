@@ -4,6 +4,12 @@
 # detection_seen 72 ps late at SS (top-eco-5). Here each port register further than TREE_PORT_WINDOW ps from
 # the mean is moved in steps of one buffer: a late group gets a buffer of its own from one level higher in the
 # tree, and an early group a buffer below its leaf. The steps repeat on fresh arrivals, at most four times.
+# The ECO sources this script too (ECO_PORT_WINDOW in eco.tcl), with ::port_balance_eco set to its round: it
+# then takes one step on the extracted wires, and leaves legalization, parasitics and the check of the step to
+# the ECO and its next round.
+if {![info exists ::port_balance_eco]} {
+  set ::port_balance_eco ""
+}
 set block [ord::get_db_block]
 set window [expr {$::env(TREE_PORT_WINDOW) * 1e-12}]
 set ::step_master [[ord::get_db] findMaster $::env(TREE_LEAF_BUFFER)]
@@ -69,7 +75,7 @@ proc oga_driver {net} {
 
 proc oga_step_buffer {input sinks} {
   set block [ord::get_db_block]
-  set name port_skew_buffer_$::port_buffers
+  set name [expr {$::port_balance_eco eq "" ? "" : "eco${::port_balance_eco}_"}]port_skew_buffer_$::port_buffers
   incr ::port_buffers
   set buffer [odb::dbInst_create $block $::step_master $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -90,7 +96,8 @@ proc oga_step_buffer {input sinks} {
 }
 
 set ::port_buffers 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+set passes [expr {$::port_balance_eco eq "" ? 4 : 1}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
   set late {}
   set early {}
   set worst 0
@@ -113,7 +120,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       continue
     }
     set parent [[$driver findITerm A] getNet]
-    if {[string match port_skew_buffer_* [$driver getName]]} {
+    if {[string match *port_skew_buffer_* [$driver getName]]} {
       # Already on a buffer of its own: hang that buffer one level higher.
       set grand [oga_driver $parent]
       if {$grand eq "" || ![string match BUF* [[$grand getMaster] getName]]} {
@@ -130,9 +137,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   dict for {key sinks} $early {
     oga_step_buffer [$block findNet $key] $sinks
   }
+  if {$::port_balance_eco eq ""} {
+    estimate_parasitics -placement
+  }
+}
+if {$::port_balance_eco eq ""} {
+  global_connect
+  detailed_placement
   estimate_parasitics -placement
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
 utl::info FLW 964 "Added $::port_buffers buffers to balance port registers."

@@ -169,6 +169,17 @@ if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)]} {
   repair_timing_helper
 }
 
+# PORT REGISTERS
+# The tree stage holds port registers within TREE_PORT_WINDOW of their clock's mean on estimated wires, and the
+# routed clock wires then moved one of them to 49.1 and 49.4 ps (top-eco-9, top-eco-10) against sign-off's
+# window of 45.45 ps. Where ECO_PORT_WINDOW is set, each round but the last moves a register outside it by one
+# buffer on the extracted wires, and the next round's repair and extraction see the step.
+if {[info exists ::env(ECO_PORT_WINDOW)] && $round < $rounds} {
+  set ::port_balance_eco $round
+  set ::env(TREE_PORT_WINDOW) $::env(ECO_PORT_WINDOW)
+  source $::env(ROOT_DIR)/flow/cts_port_registers.tcl
+}
+
 # Only new and resized cells move in legalization.
 set locked {}
 foreach inst [$block getInsts] {

@@ -14,7 +14,11 @@ set outside [at_mean_arrival clk_core]
 # DETECTION LINK
 # The top's pins take 380 ps in and out, and the front end's west edge lies at those pins.
 # 47% of the period is that budget plus about 45 ps for the wire and gate in the top.
-set_input_delay -max [expr {0.47 * $period}] {*}$outside [get_ports {detection_valid detection_data}]
+# detection_valid gets 51%: in the top it passes the port buffer, a hold buffer for the test modes and the AND3
+# that qualifies it, about 60 ps in top-eco-10, and flat timing of that run found it 29.2 ps late at the front
+# end's queue-entry clock-gate enables (Closure of the first full pass, section What is left).
+set_input_delay -max [expr {0.47 * $period}] {*}$outside [get_ports detection_data]
+set_input_delay -max [expr {0.51 * $period}] {*}$outside [get_ports detection_valid]
 set_input_delay -min 0 {*}$outside [get_ports {detection_valid detection_data}]
 set_output_delay -max [expr {0.47 * $period}] {*}$outside [get_ports detection_ready]
 set_output_delay -min 0 {*}$outside [get_ports detection_ready]

@@ -63,6 +63,10 @@ export TREE_PORT_WINDOW = 20
 export TREE_PORT_CLOCKS = clk_core
 export TREE_PORT_IGNORE = scan_.*|test_mode|rst_n|presetn
 export ECO_CLOCK_REPAIR = 1
+# The routed clock wires moved a readout slot register from within 20 ps to 49.4 ps (top-eco-10), so the ECO
+# steps port registers again on its extracted wires, in every round but the last, where they lie over 35 ps
+# from the mean: that leaves 10 ps of sign-off's window for one more route.
+export ECO_PORT_WINDOW = 35
 # The ECO's routing moves every wire, and eleven long distribution nets of top-eco-4 ended up to 56 ps over the
 # slew limit after a repair with 5% in hand, so the top repairs slew with 20%.
 export ECO_SLEW_MARGIN = 20
