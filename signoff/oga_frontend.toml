@@ -31,6 +31,11 @@ name = "detection_*"
 input_ns = [0.0, 0.427]
 output_ns = [0.0, 0.427]
 
+# The valid passes a port buffer, a test-mode hold buffer and a qualifying gate in the top, so it gets 51%.
+[[timing.port]]
+name = "detection_valid"
+input_ns = [0.0, 0.463]
+
 [[timing.port]]
 name = "config_*"
 input_ns = [0.0, 0.454]
