@@ -122,3 +122,22 @@ The tile's control mutants stay at 13 of 20 caught (one more proved equivalent, 
   for eight edges, which flush it, and the grid is undefined until software clears it.
 
 This reasoning is not a proof, and the bench has no test that tells any of them apart at the ports.
+
+A later tile mutant run (``signoff run signoff/oga_tile.toml --only mutants``, 5 min 51 s at two jobs) drew the
+same 20 and gave the same counts: 30 of 30 in all logic, 18 of 20 control mutants with the access bench and 13 of
+20 with the main bench alone. We then ran the seven mutants that the main bench misses through 252 more runs of
+the main bench each: random seeds 3 to 10, and every other test from random start states
+(``+verilator+rand+reset+2``) under several simulator seeds. No mutant made a run fail that passes without it
+(one run fails without any mutant, below). Sign-off's own proofs show 106
+(``write_t2`` without its reset) and 111 (``read_t1`` stuck at 1 in slice 5) to differ at the tile's pins, under
+inputs that the top never gives the tile (a reset of one edge, back-to-back reads), so they cannot be proved
+equivalent at the tile level. Counting macro accesses is what catches them, and only the access bench can do that
+without reaching into the design. The control bar of a release run (main bench alone) therefore stays at 13 of
+20 against 14.
+
+One of those runs failed without any mutant: ``+test=random +seed=1`` (and ``+seed=4``) with
+``+verilator+rand+reset+2 +verilator+seed+4`` shows a readout beat with no frame expected at 745 ns. With random
+start states, the PLL lock and the core reset synchronizer start at random values, the reset request is low from
+time 0 and never falls, and the simulator's asynchronous clear sees no edge, so the core starts without a reset.
+Hardware clears on the level. The sign-off bench does not use that simulator seed. This is a limit of the
+random-start runs, not a fault found in the design.
