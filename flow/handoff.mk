@@ -57,10 +57,13 @@ read_spef $::env(HANDOFF_SPEF)
 
 # CONSTRAINTS
 # The port budgets count from the mean register arrival, which the SDC measures as it is read. The model would
-# count the port driver into every arc it writes, so the driving cells are dropped here.
+# count the port driver into every arc it writes, and the SDC's output load into every clock-to-output arc, so
+# both are dropped here, as in the top's own views.
 set ::clock_tree_built 1
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+rename set_load {}
+proc set_load {args} {}
 read_sdc constraints/$design/func.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
