@@ -21,18 +21,18 @@ oga_tile,bench_idle_end_ns,16095.8
 oga_tile,bench_idle_start_ns,11573.5
 oga_tile,bench_workload_end_ns,11562.5
 oga_tile,bench_workload_start_ns,7040.2
-oga_tile,cell_area_um2,3822.76
+oga_tile,cell_area_um2,3824.07
 oga_tile,core_area_um2,10720.7
 oga_tile,die_area_um2,11175.6
 oga_tile,excepted_endpoints,0
 oga_tile,exceptions,3
-oga_tile,hold_slack_ns,0.003833
+oga_tile,hold_slack_ns,0.005625
 oga_tile,period_ns,0.909
-oga_tile,power_mw,20.9247
-oga_tile,setup_slack_ns,0.021001
+oga_tile,power_mw,20.9249
+oga_tile,setup_slack_ns,0.018287
 oga_tile,synth_cells,26536
 oga_tile,timed_endpoints,22215
-oga_tile,wire_length_um,205449
+oga_tile,wire_length_um,205327
 oga_top,bench_cycles_per_detection,1.975
 oga_top,bench_idle_end_ns,16111.2
 oga_top,bench_idle_start_ns,11588.5
