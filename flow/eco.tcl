@@ -146,13 +146,6 @@ if {$round > 1} {
   }
   global_connect
   utl::info FLW 930 "Buffered $count ports."
-
-  # CLOCK NETS
-  # At the top, a few sinks hang on long clock wires of the root net, with slews of 200 ps that the tree
-  # builder left; the PLL output also drives more than its view allows.
-  if {[info exists ::env(ECO_CLOCK_REPAIR)] && $::env(ECO_CLOCK_REPAIR)} {
-    repair_clock_nets
-  }
 }
 
 repair_design -slew_margin $slew_margin -cap_margin 5
@@ -178,6 +171,15 @@ if {[info exists ::env(ECO_PORT_WINDOW)] && $round < $rounds} {
   set ::port_balance_eco $round
   set ::env(TREE_PORT_WINDOW) $::env(ECO_PORT_WINDOW)
   source $::env(ROOT_DIR)/flow/cts_port_registers.tcl
+}
+
+# CLOCK NETS
+# At the top, a few sinks hang on long clock wires of the root net, with slews of 200 ps that the tree builder
+# left. Once repair_clock_nets has buffered the PLL's output net, the timer no longer propagates clk_core from
+# the PLL pin, so round 1 of every ECO up to top-eco-11 repaired with ref_clk alone (1,597 hold buffers in
+# top-eco-11, and setup -17.5 ps after its reroute). It therefore runs last, and the next round times its buffers.
+if {$round == 1 && [info exists ::env(ECO_CLOCK_REPAIR)] && $::env(ECO_CLOCK_REPAIR)} {
+  repair_clock_nets
 }
 
 # Only new and resized cells move in legalization.
