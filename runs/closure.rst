@@ -222,11 +222,93 @@ The flat setup miss is ``detection_valid`` into the clock-gate enables of the fr
 three endpoints), the path that the top's sign-off misses by -8.7 ps.
 
 
+Second pass from an empty build folder
+--------------------------------------
+
+Every level was built again from the committed sources with an empty build folder. The partitions ran side by
+side (the tile on 4 threads, the front end on 8). To save an hour, the top was placed, given its tree and routed
+against views of the partitions' routed databases before their ECO (``make top-abstracts
+TOP_ABSTRACT_VARIANT=base``), and its ECO ran on the views of the partitions' ECO databases, which ``make signoff``
+uses throughout. The front end's views moved by under 1 ps between the two (setup at ``detection_valid``, SS: 69.2
+and 70.1 ps).
+
+======================  ==============  ==========  ==========  ===============================================
+run                     stage           setup (ps)  hold (ps)   note
+======================  ==============  ==========  ==========  ===============================================
+``tile-eco-4``          sign-off        +18.3       +5.6        PASS; one ECO round, then clean
+``frontend-eco-7``      sign-off        +11.0       +5.4        PASS; two ECO rounds; ``detection_valid`` at 51%
+``top-route-11``        route (probe)   +19.6       +0.8        flow constraints, own extraction
+``top-eco-11``          ECO, stopped    -17.5       -1.7        after round 1, repaired without ``clk_core``
+``top-eco-12``          sign-off        +12.7       +8.0        PASS; one ECO round, then clean
+======================  ==============  ==========  ==========  ===============================================
+
+``detection_valid`` into the front end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end's constraints gave ``detection_valid`` 47% of the period outside, for the top's 380 ps budget and
+about 45 ps of wire and gate. In the top the valid passes the port buffer and the AND3 that qualifies it (and in
+``top-eco-10`` a hold buffer as well), about 60 ps, and flat timing of ``top-eco-10`` found it 29.2 ps late. The
+valid now has 51% (463.6 ps), and the front end's own repair shortened its path to the queue-entry clock gates.
+Its view asks for 70.1 ps of setup at the pin at SS, against about 98 ps before. The routed top, timed with its
+own extraction and the flow constraints (``top-route-11``)::
+
+    380.0 1038.4 v input external delay
+     18.4 1064.5 v input666/Y (BUFx6f_ASAP7_75t_SL)
+     35.1 1099.6 v _10013_/Y (AND3x4_ASAP7_75t_SL)
+      1.0 1100.7 v u_frontend/detection_valid (oga_frontend)
+    -69.2 1120.3   library setup time
+          19.6     slack (MET)
+
+Clock nets in the ECO's first round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round 1 of ``top-eco-11`` (stopped in round 2) inserted 1,597 hold buffers and left setup at -17.5 ps on ``detection_valid`` after its
+reroute, from a database whose setup was +18.3 ps and whose hold was +0.8 ps. The port-register step of the same
+round found no ``clk_core`` register at all. A probe on the routed top showed why: once ``repair_clock_nets`` has
+buffered the PLL's output net, the timer no longer propagates ``clk_core`` from the PLL pin, so the worst path to
+``u_frontend/detection_valid`` became a ``ref_clk`` path, and every repair after it in round 1 worked with the
+test clock alone. This has been so in every top ECO since the clock-net repair came in. The clock-net repair now
+runs last in round 1, after the timing repair and the port-register step, and round 2 times its buffers. In
+``top-eco-12`` round 1 found 1,563 hold endpoints under the ECO's 14 ps margin, all above 0.8 ps, and inserted
+453 buffers within the 45 ps setup margin.
+
+Port registers in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage holds port registers within 20 ps of the mean on estimated wires, and routing moved
+``u_readout_stage.stage[1]`` to 49.1 and 49.4 ps in ``top-eco-9`` and ``top-eco-10``. The ECO now repeats the
+tree stage's step on its extracted wires (``ECO_PORT_WINDOW``, 35 ps), in every round but the last, so that the
+next round times the step. In ``top-eco-12`` the step measured 19.0 ps on the routed top and moved nothing, and
+the round after it found nothing to repair, so the step did not run again. Our own timing of the final database
+found the worst port register 17.6 ps from the mean, and sign-off's clocks check passes (it had failed at 49.4
+ps in ``top-eco-10``). Neither run has yet shown the step moving a register.
+
+Results
+~~~~~~~
+
+Every level's whole sign-off run passes on these databases: ``tile-eco-4``, ``frontend-eco-7`` and
+``top-eco-12`` (SIGNOFF PASS, each recorded in ``signoff.csv``), and the top's ``levels`` check passes. The scan
+shift simulation passes at every level (the top's 16 chains in 1,876 cycles). Flat timing across the levels
+(``tests/flat_sta``) still fails by small margins:
+
+=====================================  ==========  ==========  ==========  ==========
+pin, ``top-eco-12``                    view setup  flat setup  view hold   flat hold
+=====================================  ==========  ==========  ==========  ==========
+SS ``u_frontend/detection_valid``      13.1        -6.5        75.3        58.8
+SS ``u_frontend/detection_data[11]``   111.6       90.9        139.6       121.2
+SS ``u_frontend/config_rdata[9]``      662.5       658.5       63.7        46.8
+=====================================  ==========  ==========  ==========  ==========
+
+Setup misses by 6.5 ps at SS at one queue-entry clock-gate enable, from ``detection_valid``, the 19.6 ps by
+which the view reads the input better than flat timing. Hold misses by 2.2 ps at FF in every mode, from the front
+end's ``logodds_min`` and ``logodds_max`` registers into the distribution registers, and by 2.1 ps in the test
+modes from ``detection_valid`` into the queue's write pointer. Both are within the views' known optimism (see
+Views against flat timing), which the top's ECO margins do not yet cover.
+
 What is left
 ------------
 
-``detection_valid`` into the front end has now been tried three times at the top, each with a different fix in
-place, and still misses:
+``detection_valid`` into the front end has been tried four times at the top, each with a different fix in place:
 
 ==============  =====================================================  ==============  ==============
 run             change                                                 sign-off (ps)   flat (ps)
@@ -235,11 +317,13 @@ run             change                                                 sign-off 
 ``top-eco-9``   ECO reads its SDC after the wires                      -0.2 (own)      not run
 ``top-eco-10``  views without output load, ``frontend-eco-6``, three   -8.7            -29.2
                 rounds
+``top-eco-12``  the front end's budget for the valid at 51%, ECO's     +12.7           -6.5
+                first round timed with ``clk_core``
 ==============  =====================================================  ==============  ==============
 
 The ``top-eco-9`` figure is our own timing of its final database, with the functional constraints at SS and the
-ECO's extraction (its sign-off's worst path was the clock-gate path above, at -34.0 ps). The path is short at the top, and its window is narrow at both ends: setup
-in the functional mode against the front end's view, and hold in the test modes, where the link counts from
-``ref_clk`` and a hold buffer stands in it. The views' missing derates take about 20 ps of that window at SS
-in flat timing. The next step is views that carry the partition's own on-chip variation, or a shorter input
-path inside the front end; neither has been tried.
+ECO's extraction (its sign-off's worst path was a clock-gate path, at -34.0 ps). The top's own sign-off now
+passes. Flat timing still misses by 6.5 ps in setup on this path, and by 2.1 to 2.2 ps in hold on three
+endpoints, all within what the views leave out (the partition's own 5% derates, which ``write_timing_model``
+ignores). The next steps are views that carry that variation, or ECO margins at the partition pins that cover
+it. Neither has been tried.

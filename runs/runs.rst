@@ -45,6 +45,11 @@ top-eco-8           sign-off    -21.8     -21.8      met         0           12,
 top-eco-9           sign-off    -34.0     -34.2      +9.4        0           0           FAIL, port skew 49.1 ps
 frontend-eco-6      sign-off    +9.6      0          +3.3        0           0           PASS, 67.8%
 top-eco-10          sign-off    -8.7      -8.7       +12.1       0           0           FAIL, port skew 49.4 ps
+tile-eco-4          sign-off    +18.3     0          +5.6        0           0           PASS, empty build folder
+frontend-eco-7      sign-off    +11.0     0          +5.4        0           0           PASS, valid budget 51%
+top-route-11        route       +19.6     0          +0.8        0           0           probe, flow constraints
+top-eco-11          ECO route   -17.5     -          -1.7        -           -           stopped, no clk_core
+top-eco-12          sign-off    +12.7     0          +8.0        0           0           PASS, one ECO round
 ==================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 Records: ``trial-synthesis.rst``, ``tile-placement.rst``, ``frontend-placement.rst``, ``top-placement.rst``,

@@ -14,23 +14,21 @@ edge next to the partition that it serves (run `top-eco-10`).
 
 ## Status
 
-Not signed off. The tile signs off (PASS, whole run on `tile-eco-3`), and so does the front end (PASS, whole run
-on `frontend-eco-6`, with its scan chains re-ordered after the tree). The top's whole run on `top-eco-10` ended
-FAIL: one setup path misses by 8.7 ps (`detection_valid` into the front end), and one port register lies 49.4 ps
-from its clock's mean against sign-off's 45.45 ps window. Routing, DRC and LVS are clean at the top. They failed
-in that run only because the pending list still held their rows from `top-eco-8`; the cause of those faults was
-found and fixed (extraction dropped the router's patches before the ECO wrote its database). The pending list was
-written after the run, which is why it ended FAIL rather than OPEN. Every other check passed, including `levels`,
-`equiv`, `rtl`, `crossings`, `electrical` and `ir`. Flat timing across the levels passes hold in every mode and
-misses setup by 29.2 ps on the same `detection_valid` path. The functional ECO of `readout_last` is scripted
-with its own sign-off configuration, but it is not built: its router stopped on `top-eco-10` (DRT-1231, a pin
-without an access point).
+Every level signs off: the whole sign-off run ends SIGNOFF PASS at `oga_tile` (`tile-eco-4`), `oga_frontend`
+(`frontend-eco-7`) and `oga_top` (`top-eco-12`), each built this time from an empty build folder, and the top's
+`levels` check passes. The scan shift simulation, the four-state reset simulation, the PLL view check, the
+latency test and the targets pass. The block is not released: flat timing across the levels still misses, by
+6.5 ps in setup at SS (`detection_valid` into a queue-entry clock gate of the front end) and by 2.1 to 2.2 ps in
+hold at FF on three endpoints, all within what the partition views leave out. The functional ECO of
+`readout_last` is not signed off, `STATUS.velocity_busy` is not settled, and no `make signoff` has run from a
+clean checkout.
 
-Figures come from the runs named in `runs/runs.rst`. `frontend-eco-6` ran on the flow of commit 7700cf9.
-`top-eco-10` ran its first two ECO rounds on the flow of commit b929a49, and its third round on that of commit
-ce0e6a2, which repairs hold after setup with a setup margin of its own. A clean `make top-eco` applies that
-margin in every round, which no run has done yet (Closure of the first full pass, section Rounds after these
-fixes). `tile-eco-3` predates this session's changes to the ECO, which the tile has not run again.
+Figures come from the runs named in `runs/runs.rst`. The partitions ran on the flow of commit 8ec7369 and the
+top's ECO on that of commit 79feb46; later commits change documents, records and the hand-off views only. To
+save an hour, the top was placed, given its tree and routed against views of the partitions' routed databases
+before their ECO (`make top-abstracts TOP_ABSTRACT_VARIANT=base`), while `make signoff` waits for the ECO's
+views. Its ECO and every sign-off ran on the views of the ECO databases (Closure of the first full pass, section
+Second pass from an empty build folder).
 
 RTL is frozen at every level from commit c13fba9. Later changes to the frozen design go in as an ECO, as the
 requirements' section on sign-off describes.
