@@ -10,7 +10,7 @@ nearest static hit and streams the grid out. It is built in ASAP7 at 1.1 GHz wit
 
 The routed top, 419 by 210 um: the front end and the PLL (south-west corner) in the west column, the four tiles,
 and the readout merge in the east column, under the M8 and M9 power mesh. Each chain's scan pins sit on the die
-edge next to the partition that it serves (run `top-eco-10`).
+edge next to the partition that it serves (run `top-eco-12`).
 
 ## Status
 
@@ -35,46 +35,44 @@ requirements' section on sign-off describes.
 
 | target (requirements) | measured | run or test | state |
 |---|---|---|---|
-| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +21.0 ps; front end +9.6 ps; top -8.7 ps on one path (`detection_valid` into the front end) | tile-eco-3, frontend-eco-6, top-eco-10 | partitions met; top open |
-| hold at FF, 8 ps | tile +3.8 ps; front end +3.3 ps; top +12.1 ps | same | met |
-| flat timing across the levels | func SS setup -29.2 ps over 3 endpoints (`detection_valid` into the front end's queue-entry clock gates); hold +2.2 ps at FF, met in every mode | tests/flat_sta on top-eco-10 | setup open, hold met |
-| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; one of 521 port registers (`u_readout_stage.stage[1]`) 49.4 ps from the mean at SS against sign-off's 45.45 ps window | top-eco-10 | open: that register and the setup path above |
+| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +18.3 ps; front end +11.0 ps; top +12.7 ps | tile-eco-4, frontend-eco-7, top-eco-12 | met at every level |
+| hold at FF, 8 ps | tile +5.6 ps; front end +5.4 ps; top +8.0 ps | same | met |
+| flat timing across the levels | func SS setup -6.5 ps at one endpoint (`detection_valid` into a queue-entry clock gate of the front end); hold -2.2 ps at FF in every mode (front-end configuration registers into the distribution registers, and `detection_valid` into the queue's write pointer in the test modes, -2.1 ps) | tests/flat_sta on top-eco-12 | open |
+| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; port registers within sign-off's 45.45 ps window of the mean (worst 17.6 ps in our own timing of the final database) | top-eco-12 | met |
 | detection to kernel written at most 16 cycles | 12 cycles | tests/latency | met in RTL |
 | one detection every 2 cycles (goal at most 2.0) | 1.975 cycles per detection | bench run workload | met |
-| SLVT at most 35% of cells | tile 21.5%, front end 3.8%, top 9.9%, chip 15.6% (tile four times) | tests/targets on top-eco-10 | met |
-| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement, within the 3 points that the specification allows for placement's resizing (67.8% routed in the front end, 72.6% before its chains were re-ordered) | tests/targets | met |
+| SLVT at most 35% of cells | tile 21.5%, front end 3.8%, top 10.6%, chip 15.7% (tile four times) | tests/targets on top-eco-12 | met |
+| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement, within the 3 points that the specification allows for placement's resizing (67.9% routed in the front end) | tests/targets | met |
 | channels at most 12 um | widest 10.01 um, six channels | tests/targets | met |
 | partitions M1-M6, top M7, M8-M9 power | as built; every level routes clean (router check, DRC and LVS) | sign-off routing, drc, lvs | met |
-| static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.22% and 1.57% | sign-off ir, tests/targets on top-eco-10 | met |
-| PLL reference transition at most 40 ps | 12.5 ps at SS, 6.7 ps at FF | tests/targets | met |
+| static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.28% and 1.59% | sign-off ir, tests/targets on top-eco-12 | met |
+| PLL reference transition at most 40 ps | 12.3 ps at SS, 6.5 ps at FF | tests/targets | met |
 | idle power at most 15% of the workload's | 1.74 mW idle against 25.67 mW in the workload window, 6.80% (standard cells at TT, gate-level activity of the final netlists) | tests/power on top-eco-10 | met |
-| full scan | 16 chains at the top, 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail; one pclk chain), all shift with the traced length in 1,876 cycles; the front end's seven re-ordered chains shift alone in 1,720 | tests/scan on top-eco-10 | met |
+| full scan | 16 chains at the top: 15 of 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail) and one pclk chain of 101, all shift with the traced length in 1,876 cycles; the front end's seven re-ordered chains shift alone in 1,720 | tests/scan on top-eco-12 | met |
 | die area goals | tile 11,175.6 um2 (at most 11,180), front end 11,929.8 (11,935), top 87,797 (87,800) | sign-off goals | met |
 
 Coverage is 100% of lines and branches at every level. The tile catches 18 of 20 control mutants with its access
 bench, which counts macro reads and writes against the reference model, and 13 of 20 with the main bench alone,
-which is what a release run counts. The four-state reset simulation finds no control output unknown after reset
-(tests/xprop, not run again this session).
+which is what a release run counts. The main bench's runs from random start states catch none of the seven that
+it misses (Partition routing and ECO). The four-state reset simulation finds no control output unknown after reset
+(tests/xprop), and its self-test sees a copy without the queue reset fail.
 
 ## Open items
 
 Everything below is listed in `signoff/pending` with its figure, or is an open issue of the project.
 
-- Top setup -8.7 ps at SS on `detection_valid` into the front end (`top-eco-10`). The port buffer, a hold buffer
-  for the test modes and the AND3 that qualifies the valid take about 60 ps, the front end's view asks for about
-  98 ps of setup at its pin, and the ECO's repair stopped at -8.3 ps in each of its last two rounds. Flat timing
-  misses the same path by 29.2 ps: the views leave out the partition's own 5% derates, since
-  `write_timing_model` ignores them, and read its inputs about 20 ps better in setup at SS.
-- Port-register skew at the top: `u_readout_stage.stage[1]` is clocked 49.4 ps after the mean at SS, against
-  45.45 ps (49.1 ps in `top-eco-9`). The tree stage held it within 20 ps at its estimate; the ECO routes the clock
-  nets again in every round, which we suspect but have not shown to be the cause.
-- No ECO run has yet applied the hold repair's own setup margin in every round (`top-eco-10` had it in round 3
-  only).
+- Flat timing across the levels (`tests/flat_sta` on `top-eco-12`): setup -6.5 ps at SS on `detection_valid`
+  into a queue-entry clock gate of the front end, where the top's own sign-off reads +12.7 ps, and hold -2.2 ps
+  at FF on three endpoints. The views leave out the partition's own 5% derates, since `write_timing_model`
+  ignores them, and read the front end's inputs about 20 ps better in setup at SS and its outputs about 10 ps
+  better in hold at FF. The front end's budget for `detection_valid` was raised from 47% to 51% of the period
+  this time, which took the flat miss from 29.2 ps to 6.5 ps.
+- The ECO's port-register step on extracted wires (`ECO_PORT_WINDOW`) has not yet moved a register in any run:
+  `top-eco-12` measured 19.0 ps before its round and 17.6 ps after, both inside its 35 ps window.
 - The functional ECO of `readout_last` (patch, script, bench test and the configuration `signoff/oga_top_eco.toml`)
-  is not built: its router stopped on `top-eco-10` with DRT-1231. The script now routes again without the wires of
-  the net named in that error. Its first run of that stopped, because the database keeps the escaped instance
-  name; the lookup was corrected and checked on the database, but the ECO was not run again. Its bench test fails on the frozen RTL and
-  passes on the patched copy.
+  is not signed off. Its bench test fails on the frozen RTL and passes on the patched copy, and its patched
+  netlist is synthesized. The ECO itself was started on `top-eco-12`'s database, but had not finished routing
+  when this landing was made, so its sign-off was not run.
 - `STATUS.velocity_busy` can never read 1, since the commit's APB write completes only after the computation. A
   front-end patch that answers the commit at once is drafted (`eco/frontend/`), but it changes when a set counts
   as committed, so it is not applied. `tests/eco/status.sh` fails on the frozen design and stays in as a listed
