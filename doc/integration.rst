@@ -250,26 +250,28 @@ closer to flat timing than the sign-off views, and with them the top misses setu
 SoC should time the block with the hand-off's views or flat.
 
 The views have since been written from extraction read back into the timer, without the SDC's driving cells and
-output loads, one corner a session. On ``top-eco-10``, with the views of ``tile-eco-3`` and ``frontend-eco-6``,
+output loads, one corner a session. On ``top-eco-12``, with the views of ``tile-eco-4`` and ``frontend-eco-7``,
 flat timing (``tests/flat_sta``) sets the worst partition pins of each corner against the views, in ps:
 
-======  =================================  ==========  ==========  ==========  ==========
-corner  pin                                view setup  flat setup  view hold   flat hold
-======  =================================  ==========  ==========  ==========  ==========
-SS      ``u_frontend/detection_valid``     -8.8        -29.2       80.7        63.3
-SS      ``u_frontend/detection_data[21]``  139.0       118.8       111.9       94.9
-SS      ``u_frontend/config_rdata[0]``     655.8       652.0       66.5        49.8
-FF      ``u_frontend/config_rdata[31]``    768.3       767.0       14.8        6.1
-FF      ``u_frontend/command_beam_index``  752.5       751.3       15.5        5.2
-FF      ``u_frontend/detection_valid``     242.1       230.0       23.6        11.3
-======  =================================  ==========  ==========  ==========  ==========
+======  ======================================  ==========  ==========  ==========  ==========
+corner  pin                                     view setup  flat setup  view hold   flat hold
+======  ======================================  ==========  ==========  ==========  ==========
+SS      ``u_frontend/detection_valid``          13.1        -6.5        75.3        58.8
+SS      ``u_frontend/detection_data[11]``       111.6       90.9        139.6       121.2
+SS      ``u_frontend/config_rdata[0]``          662.1       658.2       64.3        47.4
+FF      ``u_frontend/command_valid[3]``         698.2       705.1       11.2        4.5
+FF      ``u_frontend/command_range_weight[8]``  757.6       756.3       12.1        2.2
+FF      ``u_frontend/constant_logodds_max[6]``  758.2       765.0       13.4        -2.2
+FF      ``u_frontend/detection_valid``          253.2       243.2       17.7        7.1
+======  ======================================  ==========  ==========  ==========  ==========
 
-The views still read the front end's inputs 12 ps (FF) to 20 ps (SS) better in setup, and its outputs 9 to 17 ps
+The views read the front end's inputs 10 ps (FF) to 21 ps (SS) better in setup, and its outputs 7 to 17 ps
 better in hold, than flat timing. ``write_timing_model`` leaves out the partition's own 5% derates, so its
-internal clock and data paths carry no on-chip variation. Flat timing on ``top-eco-10`` passes hold in every
-mode (+2.2 ps at FF) and misses setup at SS by 29.2 ps on ``detection_valid``. Until the views carry the
-derates, the SoC should keep about 20 ps of margin on paths that end at the block's input ports into the front
-end, or time the block flat.
+internal clock and data paths carry no on-chip variation. The top's own sign-off passes on these views, and
+flat timing on ``top-eco-12`` misses setup at SS by 6.5 ps on ``detection_valid`` and hold at FF by 2.2 ps in
+every mode. Until the views carry the derates, the SoC should keep about 20 ps of setup margin on paths that end
+at the block's input ports into the front end and about 17 ps of hold margin on paths from the front end's
+outputs, or time the block flat.
 
 Scan
 ----
@@ -347,14 +349,11 @@ Each chain's pins sit next to the partition that it serves. Positions are the pi
 Open items
 ----------
 
-The project's pending list holds each of these with its figure (``top-eco-10``).
+The project's pending list holds each of these with its figure (``top-eco-12``).
 
-* Setup of -8.7 ps at SS on ``detection_valid`` into the front end, and in flat timing -29.2 ps on the same
-  path. The views read the front end's inputs up to 20 ps better in setup than flat timing (View and flat
-  timing).
-* One port register, ``u_readout_stage.stage[1]``, is clocked 49.4 ps after the core clock's mean arrival at SS,
-  against 45.45 ps.
-* The functional ECO of ``readout_last`` is scripted but not built, so the views above come from the design
+* Flat timing misses setup at SS by 6.5 ps on ``detection_valid`` into the front end, and hold at FF by 2.1 to
+  2.2 ps on three endpoints, where the views pass (View and flat timing). Every level's own sign-off passes.
+* The functional ECO of ``readout_last`` is scripted but not signed off, so the views above come from the design
   without it, where ``readout_last`` can stay high while ``readout_valid`` is low after a core reset request.
 * ``STATUS.velocity_busy`` always reads 0.
 * The PLL's timing figures, lock time and jitter are the project's estimates until the PLL's own views replace
