@@ -17,7 +17,7 @@ edge next to the partition that it serves (run `top-eco-12`).
 Every level signs off: the whole sign-off run ends SIGNOFF PASS at `oga_tile` (`tile-eco-4`), `oga_frontend`
 (`frontend-eco-7`) and `oga_top` (`top-eco-12`), each built this time from an empty build folder, and the top's
 `levels` check passes. The scan shift simulation, the four-state reset simulation, the PLL view check, the
-latency test and the targets pass. The block is not released: flat timing across the levels still misses, by
+latency test, the targets and the idle-power check pass. The block is not released: flat timing across the levels still misses, by
 6.5 ps in setup at SS (`detection_valid` into a queue-entry clock gate of the front end) and by 2.1 to 2.2 ps in
 hold at FF on three endpoints, all within what the partition views leave out. The functional ECO of
 `readout_last` is not signed off, `STATUS.velocity_busy` is not settled, and no `make signoff` has run from a
@@ -47,7 +47,7 @@ requirements' section on sign-off describes.
 | partitions M1-M6, top M7, M8-M9 power | as built; every level routes clean (router check, DRC and LVS) | sign-off routing, drc, lvs | met |
 | static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.28% and 1.59% | sign-off ir, tests/targets on top-eco-12 | met |
 | PLL reference transition at most 40 ps | 12.3 ps at SS, 6.5 ps at FF | tests/targets | met |
-| idle power at most 15% of the workload's | 1.74 mW idle against 25.67 mW in the workload window, 6.80% (standard cells at TT, gate-level activity of the final netlists) | tests/power on top-eco-10 | met |
+| idle power at most 15% of the workload's | 1.74 mW idle against 25.48 mW in the workload window, 6.83% (standard cells at TT, gate-level activity of the final netlists) | tests/power on top-eco-12 | met |
 | full scan | 16 chains at the top: 15 of 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail) and one pclk chain of 101, all shift with the traced length in 1,876 cycles; the front end's seven re-ordered chains shift alone in 1,720 | tests/scan on top-eco-12 | met |
 | die area goals | tile 11,175.6 um2 (at most 11,180), front end 11,929.8 (11,935), top 87,797 (87,800) | sign-off goals | met |
 
