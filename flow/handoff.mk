@@ -70,6 +70,11 @@ set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+source flow/view_ocv.tcl
+set derated [view_ocv::measure]
+unset_timing_derate
+set plain [view_ocv::measure]
+view_ocv::carry $out/${design}_$corner.lib $derated $plain constraints/oga_top/ports.sdc
 if {$corner ne "ss"} {
   exit
 }
@@ -162,7 +167,7 @@ handoff_partition_views = $(handoff_out)/$(1)/$(1).lef $(handoff_out)/$(1)/$(1).
 
 define handoff_partition_rule
 $(handoff_out)/$(1)/$(1)_$(2).lib $(if $(filter ss,$(2)),$(call handoff_partition_views,$(1))) &: \
-    $(handoff_odb_$(1)) $(handoff_work)/$(1).spef $(handoff_work)/view.tcl
+    $(handoff_odb_$(1)) $(handoff_work)/$(1).spef $(handoff_work)/view.tcl $(HANDOFF_ROOT)/flow/view_ocv.tcl
 	mkdir -p $(handoff_out)/$(1) $(handoff_work)/logs
 	$$(call handoff_session,HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(2) HANDOFF_LEVEL_DIR=$(handoff_out)/$(1) \
 	  HANDOFF_LIBS="$$(call handoff_libs,$(2))" HANDOFF_ODB=$(handoff_odb_$(1)) HANDOFF_SPEF=$(handoff_work)/$(1).spef,\
@@ -206,7 +211,8 @@ handoff_macro_libs = $(handoff_out)/oga_tile/oga_tile_$(1).lib $(handoff_out)/og
 
 define handoff_top_rule
 $(handoff_out)/oga_top/oga_top_$(1).lib $(if $(filter ss,$(1)),$(handoff_top_views)) &: \
-    $(handoff_odb_oga_top) $(handoff_work)/oga_top.spef $(handoff_work)/view.tcl $(call handoff_macro_libs,$(1))
+    $(handoff_odb_oga_top) $(handoff_work)/oga_top.spef $(handoff_work)/view.tcl $(HANDOFF_ROOT)/flow/view_ocv.tcl \
+    $(call handoff_macro_libs,$(1))
 	mkdir -p $(handoff_out)/oga_top $(handoff_work)/logs
 	$$(call handoff_session,HANDOFF_DESIGN=oga_top HANDOFF_CORNER=$(1) HANDOFF_LEVEL_DIR=$(handoff_out)/oga_top \
 	  HANDOFF_LIBS="$$(call handoff_libs,$(1)) $(call handoff_macro_libs,$(1))" HANDOFF_ODB=$(handoff_odb_oga_top) \
