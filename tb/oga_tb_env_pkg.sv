@@ -523,7 +523,9 @@ package oga_tb_env_pkg;
     task power_on();
       bus.rst_n = 1'b1;
       bus.presetn = 1'b1;
-      bus.test_mode = 1'b0;
+      // test_mode masks the PLL lock and the software reset, so that the fall of rst_n and presetn below is an
+      // edge at every asynchronous clear whatever the random start state; it falls again while both are low.
+      bus.test_mode = 1'b1;
       bus.scan_enable = 1'b0;
       bus.scan_in = '0;
       #1;
@@ -533,7 +535,9 @@ package oga_tb_env_pkg;
       core_reset_effects();
       apb_reset_effects();
       pll_stopped_expected = 1'b1;
-      #(RESET_LENGTH_NS);
+      #1;
+      bus.test_mode = 1'b0;
+      #(RESET_LENGTH_NS - 1.0);
       bus.presetn = 1'b1;
       bus.rst_n = 1'b1;
       pll_control_value = 32'h0000_0B01;
