@@ -46,10 +46,12 @@ eco-synth: $(ECO_RTL_STAMP)
 ECO_WORK_HOME ?= $(ECO_ROOT)/build/oga_top
 ECO_SOURCE_VARIANT ?= eco
 ECO_VARIANT ?= eco_functional
+# The router works over the whole die for three nets, which took over an hour on four threads (top-eco-12), so
+# it gets the top's eight.
 ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile SHELL='/bin/bash -o pipefail' \
 	DESIGN_CONFIG=$(ECO_ROOT)/flow/oga_top/config.mk \
 	WORK_HOME=$(ECO_WORK_HOME) \
-	NUM_CORES=4 \
+	NUM_CORES=8 \
 	DONT_USE_CELLS='$(ECO_DONT_USE_CELLS)' \
 	FLOW_VARIANT=$(ECO_VARIANT)
 

@@ -68,11 +68,13 @@ gds = "build/oga_frontend/results/asap7/oga_frontend/eco/6_final.gds"
 lib = { slow = "build/oga_top/abstract/oga_frontend_ss.lib", typical = "build/oga_top/abstract/oga_frontend_tt.lib", fast = "build/oga_top/abstract/oga_frontend_ff.lib" }
 
 # PORT BUDGETS
-# Scan ports split the core period with the tester side. The test modes keep the functional budgets.
+# Scan ports carry data only in the test modes, where the tester takes half of the 10 ns test period. The
+# functional mode holds scan_in low and does not time scan_out. The test modes keep the functional budgets.
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.454]
-output_ns = [0.0, 0.454]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "detection_*"
@@ -146,6 +148,12 @@ scheme = "other"
 from = ["presetn", "rst_n"]
 modes = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, so in capture mode the tester holds both resets, and every clock is ref_clk or pclk from the tester"
+
+[[crossing]]
+scheme = "static"
+from = ["u_pll_control.hold_reset", "u_pll_control.pll_enable", "u_pll_control.pll_divider"]
+to = ["u_pll.pll_reset", "u_pll.pll_enable", "u_pll.pll_divider"]
+reason = "the PLL's views check its control pins against ref_clk, but software writes the divider and the enable only while the PLL is held in reset, and the reset stops the loop asynchronously; each wire is bounded to one pclk period"
 
 # MACRO ACCESS BENCH
 # The sign-off bench may not reach inside the design, so the count of macro accesses against the model runs here.
