@@ -305,10 +305,126 @@ end's ``logodds_min`` and ``logodds_max`` registers into the distribution regist
 modes from ``detection_valid`` into the queue's write pointer. Both are within the views' known optimism (see
 Views against flat timing), which the top's ECO margins do not yet cover.
 
+Views with the partitions' derates
+----------------------------------
+
+On ``top-eco-12`` the top's sign-off passed while flat timing missed by 6.5 ps in setup and 2.2 ps in hold. We
+wrote the front end's views again with and without its constraints' derates, and the two files were the same:
+``write_timing_model`` leaves the derates out. The top puts its own 5% on a view's delay arcs, which covers the
+partition's launch path, but not on its setup and hold checks, so every check at a partition input lacked the
+partition's own variation. The front end alone, with its derates, needs 98 ps of setup at ``detection_valid`` at
+SS, and its view gave 70 ps.
+
+The clock-to-output arcs had a second fault. The model's table counts the whole net, including the pin's own
+capacitance, and the top adds that capacitance again, and the model follows the latest path of each output, not
+the earliest. For ``detection_ready`` at FF the earliest arrival is 63 ps before the latest, and the view gave
+the top the latest for hold.
+
+The view step now times the partition twice in its session, with the derates and with none
+(``unset_timing_derate``), and moves the view pin by pin (``flow/view_ocv.tcl``):
+
+* an input's setup and hold checks grow by the slack that the derates take there, less what they take through
+  the input's own arrival, which the top derates itself
+* an output gets a late and an early clock-to-output arc, each shifted so that the top's derate gives the
+  partition's own derated latest or earliest arrival with no outside load, at the pin's own capacitance. The
+  timer keeps only the first of two plain arcs between the same pins, so the two carry the complementary
+  conditions ``clk`` and ``!clk``, and with no case analysis on the clock pin both stay active.
+
+The largest moves were 21 ps of setup at the front end's inputs (``rst_n``, SS) and 25 ps at the tile's
+(``chain_in_data[207]``, SS), and 12 to 23 ps of hold. Views of ``tile-eco-4`` and ``frontend-eco-7`` against flat
+timing on ``top-eco-12``, in ps:
+
+===========================================  ===========  ===========  ===========
+pin, check                                   old view     new view     flat
+===========================================  ===========  ===========  ===========
+FF ``command_valid[3]``, hold                11.2         2.9          4.5
+FF ``command_range_weight[8]``, hold         12.1         1.2          2.2
+FF ``constant_logodds_max[6]``, hold         13.4         4.2          -2.2
+FF ``detection_valid``, hold                 17.7         6.5          7.1
+FF ``detection_ready``, hold                 182.8        119.0        119.4
+FF ``detection_data[11]``, hold              44.7         33.3         34.6
+SS ``detection_valid``, setup                13.1         -2.5         -6.5
+SS ``detection_data[11]``, setup             111.6        92.9         90.9
+SS ``config_rdata[9]``, hold                 63.7         43.8         46.8
+SS ``u_frontend/scan_out[6]``, hold          51.6         31.6         34.5
+===========================================  ===========  ===========  ===========
+
+Most pins now read within 3 ps of flat timing, and slightly worse. Two stay better than flat:
+``constant_logodds_max[6]`` in hold at FF by 6.4 ps and ``detection_valid`` in setup at SS by 4.0 ps. We have
+not traced these two. They are of the size by which the sign-off tool's notes for ASAP7 find a block's inner
+hold worse in flat timing than alone (4 to 6 ps).
+
+
+The top on the new views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``top-eco-13`` ran the top's ECO again from the routed top of the second pass, on these views. It took all four
+sessions (three repair rounds and the last): 476, 158 and 7 hold buffers. Every round after the first found only
+``detection_valid``, which it could not repair: setup had no buffering move at the port buffer (RSZ-0075), and
+its hold buffers would have cost setup within the 45 ps margin. Sign-off of ``top-eco-13`` passes every check but
+slack, which misses at that one pin and stands in the pending list:
+
+::
+
+    fail setup/func/SS: -0.002098 ns (at least 0), detection_valid to u_frontend/detection_valid; 1 of 7394 endpoints miss
+    fail hold/shift/FF: -0.00329 ns (at least 0), detection_valid to u_frontend/detection_valid; 1 of 7342 endpoints miss
+    fail hold/capture/FF: -0.00329 ns (at least 0), detection_valid to u_frontend/detection_valid; 1 of 7342 endpoints miss
+    SIGNOFF OPEN oga_top (not signed off): 28 passed; open: slack
+
+Flat timing (``tests/flat_sta``), in ps:
+
+===============================================  ===========  ===========
+figure                                           top-eco-12   top-eco-13
+===============================================  ===========  ===========
+func SS setup, worst                             -6.5         -13.5
+func SS setup, ``detection_valid``               -6.5         -5.6
+func FF hold                                     -2.2         +5.4
+shift and capture FF hold (``detection_valid``)  -2.1         -3.5
+top's own sign-off, setup and hold               +12.7, +8.0  -2.1, -3.3
+===============================================  ===========  ===========
+
+The hold misses from the front end's configuration registers into the distribution registers are gone, since
+the top now repairs them against views that show them. The views now agree with flat timing at the worst pins
+within 2 to 4 ps (``boundary_slow.txt``, ``boundary_fast.txt``).
+
+A new flat miss of -13.5 ps at SS is in the tile, from ``u_distribution.tile_command_range[2]`` into
+``u_tile3/range_t0[2]``, where the top's sign-off reads +102.3 ps. The placement buffer ``place1920`` (BUFx5)
+drives that bit to all four tiles over 95.5 fF, and the slew at ``u_tile3``'s pin is 746 ps. The tile's first
+cell inside, a hold buffer, then takes 132.6 ps where its view assumed a sharp edge. The views' checks are
+scalars, written with no driving cell, and the views set no maximum transition on their inputs, so neither the
+top's repair nor sign-off's slew check sees that pin::
+
+    213.1   71.5  991.7 ^ place1920/Y (BUFx5_ASAP7_75t_L)
+    745.6  245.3 1237.0 ^ u_tile3/command_range[2] (oga_tile)
+     57.8 1339.2   library setup time
+          102.3   slack (MET)
+
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+The patch in ``eco/`` qualifies ``readout_last`` with the readout port's reset stage, as ``readout_valid``
+already is. ``make top-eco-functional`` made it on ``top-eco-13``'s database in 21 minutes on eight threads
+(``top-eco-functional``). The script finds the merge's last flag, the stage net and ``readout_valid``'s gate by
+function, adds one new AND2x2 (``eco_readout_last_gate``) beside the flag's driver at (410.99, 99.36) um, and
+reroutes the three nets whose pins changed. The top holds no spare cells, so the gate is new. Detailed routing
+ended its third iteration with no violation, and the antenna check found none. The port paths before and after, in
+ps (ECO's own timing, required, arrival, slack)::
+
+    readout_last (output)                1143.24  938.76  204.48 (MET)    before, setup
+    readout_last (output)                1141.39  990.55  150.84 (MET)    after, setup
+    readout_last (output)                 369.43  431.31   61.88 (MET)    before, hold
+    readout_last (output)                 368.60  443.91   75.31 (MET)    after, hold
+
+Its sign-off (``signoff/oga_top_eco.toml``) ends OPEN with 30 checks passed. The frozen check, equivalence
+against the patched RTL's netlist, the ECO bench, the fault that plants the unqualified flag, DRC and LVS pass.
+Slack is open on ``detection_valid`` alone (setup -2.2 ps at SS, hold -3.1 ps at FF in the test modes), which the
+ECO inherits from ``top-eco-13``. The ECO bench (``tests/eco/run.sh``) passes on the patched RTL.
+
 What is left
 ------------
 
-``detection_valid`` into the front end has been tried four times at the top, each with a different fix in place:
+``detection_valid`` into the front end has been tried five times at the top, each with a different fix in place:
 
 ==============  =====================================================  ==============  ==============
 run             change                                                 sign-off (ps)   flat (ps)
@@ -319,11 +435,23 @@ run             change                                                 sign-off 
                 rounds
 ``top-eco-12``  the front end's budget for the valid at 51%, ECO's     +12.7           -6.5
                 first round timed with ``clk_core``
+``top-eco-13``  views with the partitions' derates, three rounds       -2.1 / -3.3    -5.6 / -3.5
 ==============  =====================================================  ==============  ==============
 
+For ``top-eco-13`` the figures are setup at SS and hold at FF in the test modes.
+
 The ``top-eco-9`` figure is our own timing of its final database, with the functional constraints at SS and the
-ECO's extraction (its sign-off's worst path was a clock-gate path, at -34.0 ps). The top's own sign-off now
-passes. Flat timing still misses by 6.5 ps in setup on this path, and by 2.1 to 2.2 ps in hold on three
-endpoints, all within what the views leave out (the partition's own 5% derates, which ``write_timing_model``
-ignores). The next steps are views that carry that variation, or ECO margins at the partition pins that cover
-it. Neither has been tried.
+ECO's extraction (its sign-off's worst path was a clock-gate path, at -34.0 ps). With views that carry the front
+end's derates, the top's sign-off now sees what flat timing sees: the valid arrives too late for the queue-entry
+clock-gate enables at SS and too early for the queue's write pointer at FF in the test modes. Both ends are inside
+the front end. A data delay or a clock shift in the top moves setup at SS and hold at FF in opposite directions,
+and the cell delays grow about 1.8 times from FF to SS, so no change in the top meets both: the setup and hold
+slacks add up to -5.4 ps. The next step is the front end's own budgets for the valid, a later maximum (the front
+end alone keeps 67 ps of setup at its 51% budget while the top misses by 2.1 ps, so the top delivers the valid
+about 70 ps later than that budget, near 59% of the period) and a minimum below zero (about -2% of the period),
+with the front end's ECO run again, so that it shortens the path to the clock gates and delays the path to the
+write pointer. That has not been run.
+
+The tile's ``command_range[2]`` miss (-13.5 ps flat, above) needs the views to give each input a maximum
+transition, so that the top buffers the distribution bit at its load, or the tile's budget for the commands to
+assume a slow edge. Neither has been tried.

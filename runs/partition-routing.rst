@@ -137,7 +137,17 @@ without reaching into the design. The control bar of a release run (main bench a
 
 One of those runs failed without any mutant: ``+test=random +seed=1`` (and ``+seed=4``) with
 ``+verilator+rand+reset+2 +verilator+seed+4`` shows a readout beat with no frame expected at 745 ns. With random
-start states, the PLL lock and the core reset synchronizer start at random values, the reset request is low from
-time 0 and never falls, and the simulator's asynchronous clear sees no edge, so the core starts without a reset.
-Hardware clears on the level. The sign-off bench does not use that simulator seed. This is a limit of the
-random-start runs, not a fault found in the design.
+start states, the PLL lock and the software core reset can start low, so the reset request is low from time 0
+and never falls, and the simulator's asynchronous clears see no edge. The core then starts without a reset.
+Hardware clears on the level. The functional ECO's mutant run met the same start on the patched netlist
+(``+test=reset_lengths``, simulator seed 23), where Yosys's new net order gave other random values. A sweep of
+simulator seeds 1 to 40 on ``resets`` and ``reset_lengths`` found 3 to 4 failing seeds each on the frozen and the
+patched RTL and netlist, and in 27 to 30 of the 40 seeds the reset request never fell.
+
+The bench's power-on now holds ``test_mode`` for the first nanosecond of the reset. The PLL lock and the software
+reset are then masked and every synchronizer is bypassed, so the fall of ``rst_n`` and ``presetn`` is an edge at
+every asynchronous clear whatever the start state. ``test_mode`` falls again while both resets are low, so the
+reset's length is unchanged. All 320 runs of that sweep pass with it (four benches, two tests, 40 seeds), as do
+the bench's twelve runs on the frozen RTL and the patched RTL and netlist. A tile mutant run with this bench
+(``--only mutants``, 297 s at three jobs) gave the same counts as before: 13 of 20 control mutants by the main
+bench alone, 18 of 20 with the access bench, and 106 and 111 surviving.

@@ -50,6 +50,8 @@ frontend-eco-7      sign-off    +11.0     0          +5.4        0           0  
 top-route-11        route       +19.6     0          +0.8        0           0           probe, flow constraints
 top-eco-11          ECO route   -17.5     -          -1.7        -           -           stopped, no clk_core
 top-eco-12          sign-off    +12.7     0          +8.0        0           0           PASS, one ECO round
+top-eco-13          sign-off    -2.1      -2.1       -3.3        0           0           OPEN, views with derates
+top-eco-functional  sign-off    -2.2      -2.2       -3.1        0           0           OPEN, readout_last gated
 ==================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 Records: ``trial-synthesis.rst``, ``tile-placement.rst``, ``frontend-placement.rst``, ``top-placement.rst``,
