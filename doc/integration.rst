@@ -8,7 +8,9 @@ test it. Ports and registers are described in the Dolerite-OGA interface documen
 Dolerite-OGA specification.
 
 Unless stated otherwise, figures come from run ``top-eco-5`` (the top after its fifth ECO, with ``tile-eco-3`` and
-``frontend-eco-5``). Figures marked "hand-off" come from ``make handoff`` on those databases.
+``frontend-eco-5``). The sections on the views, view and flat timing and the open items come from ``top-eco-13``
+and its functional ECO (``top-eco-functional``), with ``tile-eco-4`` and ``frontend-eco-7``, and from
+``make handoff`` on those databases.
 
 Deliverables
 ------------
@@ -172,8 +174,13 @@ of the grid SRAM, it is an estimate.
 * The netlists leave out taps, fill and decaps, which have no timing view.
 * The GDS holds the partitions' layout. The PLL and the grid SRAM (``fakeregfile_128x64``) have none and are left
   as empty cells, so the SoC must merge the PLL's own layout. LVS was run with the PLL as a black box.
-* A partition's Liberty view gives each pin only the capacitance of the first cell inside, and the front end's
-  view has about 30 ps less clock insertion at FF than flat timing finds (see View and flat timing below).
+* A partition's Liberty view carries the partition's own derates, which ``write_timing_model`` leaves out. Each
+  input's setup and hold checks are widened by what the derates take inside, and each output has a late and an
+  early clock-to-output arc, told apart by the conditions ``clk`` and ``!clk`` on its clock pin. A timer without
+  case analysis on that pin keeps both and takes the later for setup and the earlier for hold.
+* A partition's checks are scalars, written for a sharp edge at the pin, and its inputs carry no maximum
+  transition. A slow edge at a partition input is therefore neither timed nor flagged by the views (see View and
+  flat timing below).
 * The grid SRAM has a typical view only. The tile's constraints derate it by 10% instead of 5%, so every tile
   figure that passes through it is an estimate.
 
@@ -250,28 +257,33 @@ closer to flat timing than the sign-off views, and with them the top misses setu
 SoC should time the block with the hand-off's views or flat.
 
 The views have since been written from extraction read back into the timer, without the SDC's driving cells and
-output loads, one corner a session. On ``top-eco-12``, with the views of ``tile-eco-4`` and ``frontend-eco-7``,
-flat timing (``tests/flat_sta``) sets the worst partition pins of each corner against the views, in ps:
+output loads, one corner a session, and now with the partitions' derates carried into them. On ``top-eco-13``,
+with the views of ``tile-eco-4`` and ``frontend-eco-7``, flat timing (``tests/flat_sta``) sets the worst partition
+pins of each corner against the views, in ps:
 
 ======  ======================================  ==========  ==========  ==========  ==========
 corner  pin                                     view setup  flat setup  view hold   flat hold
 ======  ======================================  ==========  ==========  ==========  ==========
-SS      ``u_frontend/detection_valid``          13.1        -6.5        75.3        58.8
-SS      ``u_frontend/detection_data[11]``       111.6       90.9        139.6       121.2
-SS      ``u_frontend/config_rdata[0]``          662.1       658.2       64.3        47.4
-FF      ``u_frontend/command_valid[3]``         698.2       705.1       11.2        4.5
-FF      ``u_frontend/command_range_weight[8]``  757.6       756.3       12.1        2.2
-FF      ``u_frontend/constant_logodds_max[6]``  758.2       765.0       13.4        -2.2
-FF      ``u_frontend/detection_valid``          253.2       243.2       17.7        7.1
+SS      ``u_frontend/detection_valid``          -1.7        -5.6        56.5        57.9
+SS      ``u_frontend/detection_data[11]``       92.8        90.9        120.8       121.3
+SS      ``u_tile3/chain_out_data[239]``         608.0       602.0       48.8        53.8
+FF      ``u_frontend/detection_valid``          245.5       243.3       6.5         5.9
+FF      ``u_frontend/command_argument[12]``     742.9       741.7       14.5        15.4
+FF      ``u_frontend/command_valid[2]``         700.9       707.9       14.8        16.5
+FF      ``u_frontend/detection_data[10]``       312.2       310.0       32.5        32.4
 ======  ======================================  ==========  ==========  ==========  ==========
 
-The views read the front end's inputs 10 ps (FF) to 21 ps (SS) better in setup, and its outputs 7 to 17 ps
-better in hold, than flat timing. ``write_timing_model`` leaves out the partition's own 5% derates, so its
-internal clock and data paths carry no on-chip variation. The top's own sign-off passes on these views, and
-flat timing on ``top-eco-12`` misses setup at SS by 6.5 ps on ``detection_valid`` and hold at FF by 2.2 ps in
-every mode. Until the views carry the derates, the SoC should keep about 20 ps of setup margin on paths that end
-at the block's input ports into the front end and about 17 ps of hold margin on paths from the front end's
-outputs, or time the block flat.
+The views agree with flat timing within about 4 ps at these pins, and read hold slightly worse at the outputs.
+The functional mode passes flat hold at FF (+5.4 ps). Two misses remain in flat timing:
+
+* ``detection_valid`` misses setup at SS by 5.6 ps and hold at FF in the test modes by 3.5 ps. The top's own
+  sign-off shows both (-2.1 and -3.3 ps). Both ends are inside the front end, so the fix is in the front end.
+* The distribution register ``tile_command_range[2]`` reaches ``u_tile3`` through a buffer that drives all four
+  tiles, with 746 ps of slew at the tile's pin. Flat timing misses setup there by 13.5 ps, and the views, which
+  assume a sharp edge, pass it by 102.3 ps.
+
+Until these are closed, the block misses 1.1 GHz at SS by up to 13.5 ps in flat timing, and the SoC should time
+it flat rather than by its top-level views.
 
 Scan
 ----
@@ -349,12 +361,12 @@ Each chain's pins sit next to the partition that it serves. Positions are the pi
 Open items
 ----------
 
-The project's pending list holds each of these with its figure (``top-eco-12``).
+The project's pending list holds each of these with its figure (``top-eco-13``).
 
-* Flat timing misses setup at SS by 6.5 ps on ``detection_valid`` into the front end, and hold at FF by 2.1 to
-  2.2 ps on three endpoints, where the views pass (View and flat timing). Every level's own sign-off passes.
-* The functional ECO of ``readout_last`` is scripted but not signed off, so the views above come from the design
-  without it, where ``readout_last`` can stay high while ``readout_valid`` is low after a core reset request.
+* The top's sign-off misses at ``detection_valid`` by 2.1 ps in setup at SS and 3.3 ps in hold at FF in the
+  test modes. Flat timing misses there and at ``u_tile3``'s ``command_range[2]`` pin (View and flat timing).
+* The functional ECO of ``readout_last`` is made and signed off but for that slack miss, and the hand-off views
+  come from it.
 * ``STATUS.velocity_busy`` always reads 0.
 * The PLL's timing figures, lock time and jitter are the project's estimates until the PLL's own views replace
   them.
