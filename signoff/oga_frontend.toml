@@ -31,10 +31,11 @@ name = "detection_*"
 input_ns = [0.0, 0.427]
 output_ns = [0.0, 0.427]
 
-# The valid passes a port buffer, a test-mode hold buffer and a qualifying gate in the top, so it gets 51%.
+# The valid passes a port buffer, a test-mode hold buffer and a qualifying gate in the top, so it gets 55%,
+# and it may arrive 20 ps before the clock edge in every mode (the constraints give the reasons).
 [[timing.port]]
 name = "detection_valid"
-input_ns = [0.0, 0.463]
+input_ns = [-0.020, 0.499]
 
 [[timing.port]]
 name = "config_*"

@@ -14,12 +14,17 @@ set outside [at_mean_arrival clk_core]
 # DETECTION LINK
 # The top's pins take 380 ps in and out, and the front end's west edge lies at those pins.
 # 47% of the period is that budget plus about 45 ps for the wire and gate in the top.
-# detection_valid gets 51%: in the top it passes the port buffer, a hold buffer for the test modes and the AND3
-# that qualifies it, about 60 ps in top-eco-10, and flat timing of that run found it 29.2 ps late at the front
-# end's queue-entry clock-gate enables (Closure of the first full pass, section What is left).
+# detection_valid gets 55%. In the top it passes the port buffer, a hold buffer for the test modes and the AND3
+# that qualifies it. The queue-entry clock gates that it enables sit at the root of the front end's tree, about
+# 135 ps ahead of the mean register arrival that the budget counts from, so the valid has the least time of any
+# input. In top-eco-13 it reached the front end's pin at 53.6% of the period, 2.1 ps late at SS, at a 51% budget
+# (Closure of the first full pass, section What is left). Its minimum is -20 ps in every mode: in top-eco-13 the
+# valid reached the queue's write pointer 3.3 ps inside the hold window at FF in shift and capture. The top cannot
+# delay it for hold without the setup miss above, so the front end takes both.
 set_input_delay -max [expr {0.47 * $period}] {*}$outside [get_ports detection_data]
-set_input_delay -max [expr {0.51 * $period}] {*}$outside [get_ports detection_valid]
-set_input_delay -min 0 {*}$outside [get_ports {detection_valid detection_data}]
+set_input_delay -max [expr {0.55 * $period}] {*}$outside [get_ports detection_valid]
+set_input_delay -min 0 {*}$outside [get_ports detection_data]
+set_input_delay -min -20 {*}$outside [get_ports detection_valid]
 set_output_delay -max [expr {0.47 * $period}] {*}$outside [get_ports detection_ready]
 set_output_delay -min 0 {*}$outside [get_ports detection_ready]
 
