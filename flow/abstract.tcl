@@ -55,11 +55,9 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 write_timing_model -library_name ${design}_$corner $output/${design}_$corner.lib
 # The model leaves out the partition's derates: view_ocv.tcl carries them into it.
+# Nor does it limit or time the transition at an input: view_ocv.tcl adds both.
 source $::env(ROOT_DIR)/flow/view_ocv.tcl
-set derated [view_ocv::measure]
-unset_timing_derate
-set plain [view_ocv::measure]
-view_ocv::carry $output/${design}_$corner.lib $derated $plain $::env(ROOT_DIR)/constraints/oga_top/ports.sdc
+view_ocv::apply $output/${design}_$corner.lib $::env(ROOT_DIR)/constraints/oga_top/ports.sdc
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $output/$design.lef
 }

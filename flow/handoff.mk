@@ -71,10 +71,7 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 source flow/view_ocv.tcl
-set derated [view_ocv::measure]
-unset_timing_derate
-set plain [view_ocv::measure]
-view_ocv::carry $out/${design}_$corner.lib $derated $plain constraints/oga_top/ports.sdc
+view_ocv::apply $out/${design}_$corner.lib constraints/oga_top/ports.sdc
 if {$corner ne "ss"} {
   exit
 }

@@ -14,8 +14,20 @@
 #   derate gives the earliest. The timer takes the later arc for setup and the earlier one for hold.
 # Each arc keeps the model's slope against load. The step reports what it moved and fails where a pin of the
 # view can't be matched with the design.
+#
+# INPUT TRANSITION
+# The model times every input from a sharp edge and gives its pins no slew limit. In top-eco-13, 93 partition
+# inputs saw more than 320 ps of slew, up to 757 ps, on distribution nets that one buffer drives to all four tiles,
+# and flat timing missed setup by 13.5 ps at a tile input whose view passed it by 102 ps. So each data input gets
+# the cells' own limit (default_max_transition in every ASAP7 library) as its max_transition, and its setup check
+# becomes a table over the transition at the pin, measured in the same session with the derates at each
+# transition of view_ocv::transitions. The check never falls as the edge slows. Hold keeps the sharp edge's
+# value, the earliest arrival inside.
 
-namespace eval view_ocv {}
+namespace eval view_ocv {
+  # Transitions at a data input, in ps, at which its setup check is measured; the last is its limit.
+  variable transitions {0 40 80 160 320}
+}
 
 # The top's derates, which the top's timer puts on each delay arc of a view.
 proc view_ocv::top_derates {file} {
@@ -77,6 +89,49 @@ proc view_ocv::measure {} {
   return $figures
 }
 
+# Setup slack of every data input at each transition of view_ocv::transitions after the first, in the
+# session's present derates. The inputs go back to a sharp edge afterwards.
+proc view_ocv::sweep {} {
+  set figures [dict create]
+  set inputs [all_inputs -no_clocks]
+  foreach transition [lrange $view_ocv::transitions 1 end] {
+    set_input_transition $transition $inputs
+    foreach input $inputs {
+      set port [sta::get_port_pin_error port $input]
+      dict set figures $transition [get_full_name $input] [view_ocv::number $port slack_max]
+    }
+  }
+  set_input_transition 0 $inputs
+  return $figures
+}
+
+# The whole step on a view just written from this session's design, constraints and derates.
+proc view_ocv::apply {lib_file top_sdc} {
+  set derated [view_ocv::measure]
+  set swept [view_ocv::sweep]
+  set data_inputs [lmap input [all_inputs -no_clocks] {get_full_name $input}]
+  unset_timing_derate
+  set plain [view_ocv::measure]
+  view_ocv::carry $lib_file $derated $plain $top_sdc $swept $data_inputs
+}
+
+# The named scalar tables of a timing group become tables over the constrained pin's transition: the scalar
+# plus the margin at each transition.
+proc view_ocv::transition_tables {group tables margins} {
+  set index [join [lmap t $view_ocv::transitions {format %.5f $t}] ", "]
+  foreach table $tables {
+    set pattern "${table}\\(scalar\\)\\s*\\x7b\\s*values\\(\"(\[^\"\]*)\"\\);\\s*\\x7d"
+    if {![regexp -indices $pattern $group whole value_range]} {
+      utl::error FLW 968 "A setup check of the view has no scalar $table."
+    }
+    set value [string trim [string range $group {*}$value_range]]
+    set values [join [lmap margin $margins {format %.5f [expr {$value + $margin}]}] ", "]
+    set replacement "${table}(view_ocv_transition) \x7b\n          index_1(\"$index\");\n          values(\"$values\");\n        \x7d"
+    set group [string replace $group {*}$whole $replacement]
+  }
+  return $group
+}
+
 # Braces of a Liberty group: index of the brace that closes the one at $open.
 proc view_ocv::closing {text open} {
   set depth 0
@@ -119,11 +174,22 @@ proc view_ocv::at_load {group table load} {
 }
 
 # Moves the view's arcs by the difference between the two measurements.
-proc view_ocv::carry {lib_file derated plain top_sdc} {
+proc view_ocv::carry {lib_file derated plain top_sdc swept data_inputs} {
   lassign [view_ocv::top_derates $top_sdc] top_early top_late
   set channel [open $lib_file]
   set text [read $channel]
   close $channel
+  set limit [lindex $view_ocv::transitions end]
+  set template [string first "  lu_table_template(" $text]
+  if {$template < 0} {
+    utl::error FLW 969 "The view $lib_file has no table template to put the transition template beside."
+  }
+  set index [join [lmap t $view_ocv::transitions {format %.5f $t}] ", "]
+  set group "  lu_table_template(view_ocv_transition) \{\n    variable_1 : constrained_pin_transition;\n"
+  append group "    index_1(\"$index\");\n  \}\n"
+  set text "[string range $text 0 [expr {$template - 1}]]$group[string range $text $template end]"
+  set limited 0
+  set worst_slope {0 -}
 
   set moved_inputs 0
   set moved_outputs 0
@@ -149,6 +215,10 @@ proc view_ocv::carry {lib_file derated plain top_sdc} {
     }
     set d [dict get $derated $name]
     set p [dict get $plain $name]
+    if {$direction eq "input" && $name in $data_inputs} {
+      regsub {direction : input;} $body "direction : input;\n      max_transition : [format %.1f $limit];" body
+      incr limited
+    }
 
     # Each timing group of the pin, edited in turn.
     set new_body ""
@@ -177,7 +247,24 @@ proc view_ocv::carry {lib_file derated plain top_sdc} {
         } else {
           set margin [expr {max(0.0, ($sp - $sd) + ($ad - $ap))}]
         }
-        set group [view_ocv::shift_tables $group {rise_constraint fall_constraint} $margin]
+        if {$side eq "max"} {
+          # The margin at each transition, from the derated slack at that transition; never falling.
+          set margins [list $margin]
+          foreach transition [lrange $view_ocv::transitions 1 end] {
+            set st [dict get $swept $transition $name]
+            if {$st eq ""} {
+              utl::error FLW 970 "Input $name has no setup slack at a transition of $transition ps."
+            }
+            set next [expr {max([lindex $margins end], ($sp - $st) - ($ad - $ap))}]
+            lappend margins $next
+          }
+          if {[lindex $margins end] - $margin > [lindex $worst_slope 0]} {
+            set worst_slope [list [expr {[lindex $margins end] - $margin}] $name]
+          }
+          set group [view_ocv::transition_tables $group {rise_constraint fall_constraint} $margins]
+        } else {
+          set group [view_ocv::shift_tables $group {rise_constraint fall_constraint} $margin]
+        }
         if {$type eq "setup_rising" && $margin > [lindex $worst_setup 0]} { set worst_setup [list $margin $name] }
         if {$type eq "hold_rising" && $margin > [lindex $worst_hold 0]} { set worst_hold [list $margin $name] }
         incr moved_inputs
@@ -227,5 +314,7 @@ proc view_ocv::carry {lib_file derated plain top_sdc} {
     (two arcs each; top derates $top_early and $top_late). Largest setup increase\
     [format %.1f [lindex $worst_setup 0]] ps at [lindex $worst_setup 1], hold increase\
     [format %.1f [lindex $worst_hold 0]] ps at [lindex $worst_hold 1], largest arc shift\
-    [format %.1f [lindex $worst_out 0]] ps at [lindex $worst_out 1]."
+    [format %.1f [lindex $worst_out 0]] ps at [lindex $worst_out 1]. $limited data inputs limited to\
+    [format %.0f $limit] ps of transition; largest setup increase from a sharp edge to that transition\
+    [format %.1f [lindex $worst_slope 0]] ps at [lindex $worst_slope 1]."
 }
