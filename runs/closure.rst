@@ -421,10 +421,87 @@ against the patched RTL's netlist, the ECO bench, the fault that plants the unqu
 Slack is open on ``detection_valid`` alone (setup -2.2 ps at SS, hold -3.1 ps at FF in the test modes), which the
 ECO inherits from ``top-eco-13``. The ECO bench (``tests/eco/run.sh``) passes on the patched RTL.
 
+The front end's budgets for the valid, and input transitions in the views
+------------------------------------------------------------------------
+
+Budgets
+~~~~~~~
+
+A probe on ``frontend-eco-7`` corrected a figure of the section What is left below: at its 51% budget the front
+end alone kept 21.7 ps of setup at SS on ``detection_valid``, not 67 ps, and ``top-eco-13`` delivered the valid at
+53.6% of the period. The queue-entry clock gates that the valid enables sit at the root of the front end's tree,
+at about 185 ps against a mean register arrival of about 320 ps, the point that the budgets count from, so the
+valid has the least time of any input. The front end's constraints now give it 55% of the period at most and
+-20 ps at least in every mode (``constraints/oga_frontend/ports.sdc``, and the same budget in the front end's
+sign-off configuration). Its ECO then shortens the path to the clock gates and delays the one to the write
+pointer, inside the partition.
+
+``frontend-eco-8`` ran the front end's ECO on the new budgets (``make frontend-eco``, eight threads, 62 minutes).
+Round 1 took setup from -25.3 ps to +16.2 ps with 73 resizes, nearly all threshold-voltage swaps, and inserted 697
+hold buffers (1,614 nets changed). Round 2 found setup +18.2 ps and hold +4.8 ps and nothing to repair, so round
+1's fill stands. Its whole sign-off run ends SIGNOFF PASS (27 checks, recorded in ``signoff.csv``, die
+11,929.8 um2). The front end's views of the valid, in ps:
+
+==========================================  ===================  ===================
+view check at ``detection_valid``           ``frontend-eco-7``   ``frontend-eco-8``
+==========================================  ===================  ===================
+SS setup (sharp edge)                       79.2                 42.4
+SS hold                                     177.1                154.4
+FF hold                                     126.8                114.8
+==========================================  ===================  ===================
+
+Input transitions
+~~~~~~~~~~~~~~~~~
+
+The views now give each data input ``max_transition`` 320 ps, the cells' own limit, and time its setup check as
+a table over the transition at the pin (0 to 320 ps), measured with and without the partition's derates as the
+other checks are (``flow/view_ocv.tcl``). Hold stays a scalar at a sharp edge, where it is least. A probe of these
+views on ``top-eco-13`` (before ``frontend-eco-8``):
+
+==========================================  ==========  ==========  ==========
+SS setup, ps                                old views   new views   flat
+==========================================  ==========  ==========  ==========
+``u_tile3/command_range[2]``                +102.3      -19.7       -13.5
+``u_frontend/detection_valid``              -2.1        -9.9        -5.6
+==========================================  ==========  ==========  ==========
+
+The same probe found 93 partition input pins above 320 ps of slew at SS, up to 757 ps, on the distribution nets
+of ``read_row`` and ``command_*``. Neither the top's repair nor its sign-off had seen them, since the old views set
+no limit there.
+
+The top on both
+~~~~~~~~~~~~~~~
+
+``top-abstracts-14`` wrote the views of ``tile-eco-4`` and ``frontend-eco-8``, and ``top-eco-14`` ran the top's
+ECO on them from the routed top of ``top-eco-13``'s pass (three rounds, 67 minutes on eight threads):
+
+==========  ==========================  ==============  ==============
+round       slew repair                 hold buffers    nets changed
+==========  ==========================  ==============  ==============
+1           114 buffers on 65 nets      475             3,582
+2           43 buffers                  212             -
+3           8 buffers                   49              113
+==========  ==========================  ==============  ==============
+
+Its final timing reads setup +20.8 ps and hold +11.3 ps. Flat timing of ``top-eco-14`` (``flat-sta-14``) passes
+in every mode at both corners: func setup +20.7 ps and hold +15.4 ps at SS, hold +4.8 ps at FF in func, shift and
+capture. View against flat timing at the valid, in ps:
+
+==========================================  ==========  ==========
+``u_frontend/detection_valid``              view        flat
+==========================================  ==========  ==========
+SS setup                                    32.1        35.5
+FF hold                                     19.6        18.8
+==========================================  ==========  ==========
+
+The views come within about 1 to 6 ps of flat timing at the worst pins. ``top-eco-functional-14`` made the
+functional ECO on ``top-eco-14``. Both sign-offs of that session were cut off with the session; the clean-checkout
+run of ``make signoff`` (section The clean-checkout run) signs these databases off again from empty.
+
 What is left
 ------------
 
-``detection_valid`` into the front end has been tried five times at the top, each with a different fix in place:
+``detection_valid`` into the front end has been tried six times, each with a different fix in place:
 
 ==============  =====================================================  ==============  ==============
 run             change                                                 sign-off (ps)   flat (ps)
@@ -436,22 +513,22 @@ run             change                                                 sign-off 
 ``top-eco-12``  the front end's budget for the valid at 51%, ECO's     +12.7           -6.5
                 first round timed with ``clk_core``
 ``top-eco-13``  views with the partitions' derates, three rounds       -2.1 / -3.3    -5.6 / -3.5
+``top-eco-14``  the front end's budgets at 55% and -20 ps               not run        +35.5 / +18.8
+                (``frontend-eco-8``), views with input transitions
 ==============  =====================================================  ==============  ==============
 
-For ``top-eco-13`` the figures are setup at SS and hold at FF in the test modes.
+For ``top-eco-13`` and ``top-eco-14`` the figures are setup at SS and hold at FF in the test modes; the flat
+figures of ``top-eco-14`` are those at the valid itself (section The front end's budgets for the valid).
 
 The ``top-eco-9`` figure is our own timing of its final database, with the functional constraints at SS and the
 ECO's extraction (its sign-off's worst path was a clock-gate path, at -34.0 ps). With views that carry the front
-end's derates, the top's sign-off now sees what flat timing sees: the valid arrives too late for the queue-entry
+end's derates, the top's sign-off sees what flat timing sees: the valid arrives too late for the queue-entry
 clock-gate enables at SS and too early for the queue's write pointer at FF in the test modes. Both ends are inside
 the front end. A data delay or a clock shift in the top moves setup at SS and hold at FF in opposite directions,
-and the cell delays grow about 1.8 times from FF to SS, so no change in the top meets both: the setup and hold
-slacks add up to -5.4 ps. The next step is the front end's own budgets for the valid, a later maximum (the front
-end alone keeps 67 ps of setup at its 51% budget while the top misses by 2.1 ps, so the top delivers the valid
-about 70 ps later than that budget, near 59% of the period) and a minimum below zero (about -2% of the period),
-with the front end's ECO run again, so that it shortens the path to the clock gates and delays the path to the
-write pointer. That has not been run.
+and the cell delays grow about 1.8 times from FF to SS, so no change in the top meets both. The sixth attempt
+changed the front end's own budgets for the valid and ran its ECO again, and flat timing then met the valid with
+35.5 ps of setup and 18.8 ps of hold.
 
-The tile's ``command_range[2]`` miss (-13.5 ps flat, above) needs the views to give each input a maximum
-transition, so that the top buffers the distribution bit at its load, or the tile's budget for the commands to
-assume a slow edge. Neither has been tried.
+The tile's ``command_range[2]`` miss (-13.5 ps flat on ``top-eco-13``) is met once the views limit the input
+transitions: round 1 of ``top-eco-14`` repaired those nets' slew with 114 buffers on 65 nets, and flat timing of
+``top-eco-14`` meets every path (section The front end's budgets for the valid).

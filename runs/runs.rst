@@ -52,6 +52,9 @@ top-eco-11          ECO route   -17.5     -          -1.7        -           -  
 top-eco-12          sign-off    +12.7     0          +8.0        0           0           PASS, one ECO round
 top-eco-13          sign-off    -2.1      -2.1       -3.3        0           0           OPEN, views with derates
 top-eco-functional  sign-off    -2.2      -2.2       -3.1        0           0           OPEN, readout_last gated
+frontend-eco-8      sign-off    +18.2     0          +4.8        0           0           PASS, valid budget 55% / -20 ps
+top-eco-14          ECO route   +20.8     0          +11.3       -           -           ECO's own timing, three rounds
+flat-sta-14         flat STA    +20.7     0          +4.8        -           -           PASS, every mode, both corners
 ==================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 Records: ``trial-synthesis.rst``, ``tile-placement.rst``, ``frontend-placement.rst``, ``top-placement.rst``,
