@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff-all
 mkdir -p "$out"
-rm -f "$out"/*.status
+rm -f "$out"/*.status "$out"/*.routed "$out"/*.repaired
 
 # Each step leaves its exit status beside its log, so steps can run side by side.
 run() {
@@ -14,24 +14,59 @@ run() {
   echo $? >"$out/$name.status"
 }
 
+passed() {
+  [ "$(cat "$out/$1.status" 2>/dev/null)" = 0 ]
+}
+
+await() {
+  until [ -f "$out/$1" ]; do
+    sleep 60
+  done
+}
+
 # PARTITIONS
-# sign-off exits 0 for PASS, and for OPEN where every failure is on the pending list.
-( run tile-layout make tile-finish && run tile-eco make tile-eco && run tile-signoff signoff run signoff/oga_tile.toml -j 4 ) &
-( run frontend-layout make frontend-finish && run frontend-eco make frontend-eco \
-    && run frontend-signoff signoff run signoff/oga_frontend.toml -j 8 ) &
-wait
+# sign-off exits 0 for PASS, and for OPEN where every failure is on the pending list. The markers let the top
+# start once both partitions are routed, and again once both are repaired.
+partition() {
+  local level=$1 cores=$2
+  run "$level-layout" make "$level-finish"
+  touch "$out/$level.routed"
+  passed "$level-layout" && run "$level-eco" make "$level-eco"
+  touch "$out/$level.repaired"
+  passed "$level-eco" && run "$level-signoff" signoff run "signoff/oga_$level.toml" -j "$cores"
+}
+
+partition tile 4 &
+partition frontend 8 &
 
 # TOP
+# The top is placed, given its tree and routed against views of the partitions' routed databases while their ECO
+# runs, which saves about an hour. Its own ECO and every sign-off use the views of the ECO databases.
+base_views="ABSTRACT_DIR=$PWD/build/oga_top/abstract_base"
+
+# The functional ECO's netlist needs only the patched RTL.
+run eco-synth make eco-synth
+
+await tile.routed
+await frontend.routed
+if passed tile-layout && passed frontend-layout; then
+  run top-base-abstracts make top-abstracts TOP_ABSTRACT_VARIANT=base "$base_views" &&
+    run top-route make top-route "$base_views"
+fi
+
+await tile.repaired
+await frontend.repaired
 run top-abstracts make top-abstracts
-run top-layout make top-finish
+run top-layout make top-finish "$base_views"
 run top-eco make top-eco
-run top-signoff signoff run signoff/oga_top.toml -j 8
+run top-signoff signoff run signoff/oga_top.toml -j 8 &
 
 # FUNCTIONAL ECO
-run eco-synth make eco-synth
+# Made beside the top's sign-off, from the same ECO database.
 run top-eco-functional make top-eco-functional
 run top-eco-signoff signoff run signoff/oga_top_eco.toml -j 8
 run eco-bench tests/eco/run.sh build/eco/rtl
+wait
 
 # OWN CHECKS
 run scan make scan-check
@@ -43,8 +78,9 @@ run power make power-check
 run latency tests/latency/run.sh
 
 failed=""
-for step in tile-layout tile-eco tile-signoff frontend-layout frontend-eco frontend-signoff top-abstracts \
-    top-layout top-eco top-signoff eco-synth top-eco-functional top-eco-signoff eco-bench scan xprop pll flat-sta targets power latency; do
+for step in tile-layout tile-eco tile-signoff frontend-layout frontend-eco frontend-signoff \
+    top-base-abstracts top-route top-abstracts top-layout top-eco top-signoff \
+    eco-synth top-eco-functional top-eco-signoff eco-bench scan xprop pll flat-sta targets power latency; do
   status=$(cat "$out/$step.status" 2>/dev/null || echo "not run")
   if [ "$status" = 0 ]; then
     echo "PASS $step"
