@@ -734,6 +734,22 @@ package oga_tb_env_pkg;
       return detection_word(0, 0, 0, 0, 1'b1, 1'b1);
     endfunction
 
+    // Both window edges, then one beyond each, on consecutive range bins
+    task queue_window_edges(int beam, int range_bin, int snr);
+      oga_sensor_set set;
+      int vx;
+      int vy;
+      int predicted;
+      int threshold;
+      set = upcoming_set(vx, vy);
+      threshold = set.threshold;
+      predicted = predicted_velocity(vx, vy, set.cosine[beam], set.sine[beam]);
+      send_queue.push_back(detection_word(range_bin, beam, predicted + threshold, snr, 1'b0, 1'b0));
+      send_queue.push_back(detection_word(range_bin + 1, beam, predicted - threshold, snr, 1'b0, 1'b0));
+      send_queue.push_back(detection_word(range_bin + 2, beam, predicted + threshold + 1, snr, 1'b0, 1'b0));
+      send_queue.push_back(detection_word(range_bin + 3, beam, predicted - threshold - 1, snr, 1'b0, 1'b0));
+    endtask
+
     function logic [63:0] malformed_word();
       return detection_word(random_below(256), random_below(128), random_below(65536), random_below(256), 1'b1, 1'b0);
     endfunction
@@ -920,6 +936,31 @@ package oga_tb_env_pkg;
         send_queue.push_back(detection_word(122, beam, predicted + threshold + 1, 60, 1'b0, 1'b0));
         send_queue.push_back(detection_word(123, beam, predicted - threshold - 1, 60, 1'b0, 1'b1));
       end
+      run_frame_and_wait();
+      check_counters();
+
+      // Projection rounding and weight groups
+      // A yaw rate of 4096 carries mount_x straight into vy, giving vx 1 and vy 256. A change of 8 in a sine then
+      // moves that beam's prediction by exactly one, and beam 64 at cos 2047 and sin 0 lies one unit below a step.
+      write_ego(40, 1, 4096, 256, 0);
+      write_direction(64, 2047, 0);
+
+      // Weight entries 11, 10 and 9 share a clock-gated group and go in falling order, so a write that also lands
+      // on a neighbour leaves the wrong weights in entry 11 or 10.
+      write_weights(11, {4'd3, 4'd7, 4'd12, 4'd7, 4'd3}, {4'd1, 4'd4, 4'd9, 4'd4, 4'd1});
+      write_weights(10, {4'd1, 4'd5, 4'd10, 4'd5, 4'd1}, {4'd2, 4'd5, 4'd8, 4'd5, 4'd2});
+      write_weights(9, {4'd2, 4'd4, 4'd8, 4'd4, 4'd2}, {4'd1, 4'd3, 4'd7, 4'd3, 4'd1});
+      commit();
+
+      // Window edges on beams 64 and 27
+      // Beam 27 keeps its sine of -1019, whose bit 3 is clear.
+      queue_window_edges(64, 130, 60);
+      queue_window_edges(27, 150, 60);
+
+      // Range class 2 with SNR classes 3, 2 and 1
+      send_queue.push_back(detection(40, 90, 1'b1, 100, 1'b0));
+      send_queue.push_back(detection(48, 96, 1'b1, 60, 1'b0));
+      send_queue.push_back(detection(56, 102, 1'b1, 30, 1'b1));
       run_frame_and_wait();
       check_counters();
     endtask
