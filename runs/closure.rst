@@ -498,6 +498,46 @@ The views come within about 1 to 6 ps of flat timing at the worst pins. ``top-ec
 functional ECO on ``top-eco-14``. Both sign-offs of that session were cut off with the session; the clean-checkout
 run of ``make signoff`` (section The clean-checkout run) signs these databases off again from empty.
 
+Front-end mutants
+-----------------
+
+A continuous-integration run of commit d2edf19 failed the front end's mutant check: 25 of 30 caught in the draw
+over all logic, against the bar of 26, with the control draw at 20 of 20. The sources had not changed since a run
+that passed, and the draw comes from the sources. We have not shown the cause. A mutant whose proof finishes is
+replaced by another draw, and one whose proof is still undecided at the time limit counts as a survivor, so the
+count can move with the proofs' speed on a busy machine; the survivors' proof logs of the failing run were empty. The five survivors were:
+
+* ``u_direction.g_group[3].active_entry[87]`` stuck at 1, which is bit 3 of beam 27's committed sine.
+* ``frame_active = !awake`` inverted, which keeps the top's front-end root clock gate open.
+* A constant bit inverted in the first 3:2 compressor of the Doppler gate's projection (``level_one[0]``, bit 0).
+* ``level_one[2]`` bit 1 stuck at 1 in the same tree, which adds 4 to the projection.
+* ``write_index[0]`` forced in the compare of weight entry 11, so that a write to entry 10 also lands in entry 11.
+
+The edges test now adds one frame with a new sensor set (``tb/oga_tb_env_pkg.sv``, ``test_edges``). Ego motion
+of speed 1 and yaw rate 4096 gives vx = 1 and vy = 256, so a change of 8 in a sine moves that beam's prediction
+by one. Beam 64 is given cos 2047 and sin 0, a projection one below a whole step of 2048, and beam 27 keeps its
+sine with bit 3 clear. Both get detections at both window edges and one beyond each. Weight entries 11, 10 and 9
+are rewritten in falling order with new values, and one detection uses each. The edges run grew from 11 to 13 us
+of simulated time.
+
+==========================================  ==========================  ==========================
+front-end mutants (``--only mutants``)      before                      after
+==========================================  ==========================  ==========================
+all logic                                   25 of 30                    29 of 30
+control                                     20 of 20                    20 of 20
+run time at two jobs                        1,131 s                     843 s
+==========================================  ==========================  ==========================
+
+Single-mutant runs of the edges test on the tool's mutated netlist fail for the sine, projection and weight
+mutants and pass without a mutant. The compressor's bit 0 is bit 0 of the projection, and both window
+comparisons change only at multiples of 2048, so that mutant cannot change a decision: a copy of the gate's
+arithmetic in Python found no difference over 194,000 random and edge cases, and in the second run the tool's
+own proof finished and replaced it. ``frame_active`` stays a survivor. Its only effect at the ports is one more
+cycle before the first detection is accepted after a reset, which the interface does not state. The bench,
+coverage and lock checks of all three levels pass with the new test (34.9 s of bench runs at the top, against the
+40 s that sign-off allows). Gate-level simulation and the tile's and top's mutant checks were not run on it
+before the clean-checkout run.
+
 What is left
 ------------
 
