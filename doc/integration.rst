@@ -8,9 +8,10 @@ test it. Ports and registers are described in the Dolerite-OGA interface documen
 Dolerite-OGA specification.
 
 Unless stated otherwise, figures come from run ``top-eco-5`` (the top after its fifth ECO, with ``tile-eco-3`` and
-``frontend-eco-5``). The sections on the views, view and flat timing and the open items come from ``top-eco-13``
-and its functional ECO (``top-eco-functional``), with ``tile-eco-4`` and ``frontend-eco-7``, and from
-``make handoff`` on those databases.
+``frontend-eco-5``). The sections on the views and the open items come from ``top-eco-13`` and its functional
+ECO (``top-eco-functional``), with ``tile-eco-4`` and ``frontend-eco-7``, and from ``make handoff`` on those
+databases. The section on view and flat timing ends with ``top-eco-14``, with ``tile-eco-4`` and
+``frontend-eco-8``.
 
 Deliverables
 ------------
@@ -274,16 +275,25 @@ FF      ``u_frontend/detection_data[10]``       312.2       310.0       32.5    
 ======  ======================================  ==========  ==========  ==========  ==========
 
 The views agree with flat timing within about 4 ps at these pins, and read hold slightly worse at the outputs.
-The functional mode passes flat hold at FF (+5.4 ps). Two misses remain in flat timing:
+On ``top-eco-13`` flat timing missed at two places: ``detection_valid`` (setup -5.6 ps at SS, test-mode hold
+-3.5 ps at FF), and ``u_tile3``'s ``command_range[2]`` pin, which the distribution bus reached with 746 ps of slew
+while the views assumed a sharp edge.
 
-* ``detection_valid`` misses setup at SS by 5.6 ps and hold at FF in the test modes by 3.5 ps. The top's own
-  sign-off shows both (-2.1 and -3.3 ps). Both ends are inside the front end, so the fix is in the front end.
-* The distribution register ``tile_command_range[2]`` reaches ``u_tile3`` through a buffer that drives all four
-  tiles, with 746 ps of slew at the tile's pin. Flat timing misses setup there by 13.5 ps, and the views, which
-  assume a sharp edge, pass it by 102.3 ps.
+Two changes followed. The front end's budgets for ``detection_valid`` are now 55% of the period at most and
+-20 ps at least, and the front end's ECO met them (``frontend-eco-8``). The views give each data input a maximum
+transition of 320 ps and time its setup check over the transition at the pin. On ``top-eco-14``, the top's ECO
+on these views, flat timing meets every mode at both corners: setup +20.7 ps at SS, hold +4.8 ps at FF. At the
+valid, in ps:
 
-Until these are closed, the block misses 1.1 GHz at SS by up to 13.5 ps in flat timing, and the SoC should time
-it flat rather than by its top-level views.
+======  ======================================  ==========  ==========  ==========  ==========
+corner  pin                                     view setup  flat setup  view hold   flat hold
+======  ======================================  ==========  ==========  ==========  ==========
+SS      ``u_frontend/detection_valid``          32.1        35.5        -           -
+FF      ``u_frontend/detection_valid``          -           -           19.6        18.8
+======  ======================================  ==========  ==========  ==========  ==========
+
+The views come within about 1 to 6 ps of flat timing at the worst pins of ``top-eco-14``. That run's own
+sign-off was not completed, and the hand-off views have not yet been built from it.
 
 Scan
 ----
@@ -361,12 +371,12 @@ Each chain's pins sit next to the partition that it serves. Positions are the pi
 Open items
 ----------
 
-The project's pending list holds each of these with its figure (``top-eco-13``).
+These items are open.
 
-* The top's sign-off misses at ``detection_valid`` by 2.1 ps in setup at SS and 3.3 ps in hold at FF in the
-  test modes. Flat timing misses there and at ``u_tile3``'s ``command_range[2]`` pin (View and flat timing).
-* The functional ECO of ``readout_last`` is made and signed off but for that slack miss, and the hand-off views
-  come from it.
+* The top and its functional ECO have not been signed off on ``top-eco-14``, the first top whose flat timing
+  meets every mode (View and flat timing). The last complete top sign-off, on ``top-eco-13``, missed at
+  ``detection_valid`` by 2.1 ps in setup at SS and 3.3 ps in hold at FF in the test modes.
+* The hand-off views in these notes come from ``top-eco-13`` and its functional ECO.
 * ``STATUS.velocity_busy`` always reads 0.
 * The PLL's timing figures, lock time and jitter are the project's estimates until the PLL's own views replace
   them.
