@@ -42,27 +42,24 @@ partition frontend 8 &
 # TOP
 # The top is placed, given its tree and routed against views of the partitions' routed databases while their ECO
 # runs, which saves about an hour. Its own ECO and every sign-off use the views of the ECO databases.
-base_views="ABSTRACT_DIR=$PWD/build/oga_top/abstract_base"
-
-# The functional ECO's netlist needs only the patched RTL.
-run eco-synth make eco-synth
-
+base_views=(ABSTRACT_DIR="$PWD/build/oga_top/abstract_base" TOP_ABSTRACT_VARIANT=base)
 await tile.routed
 await frontend.routed
 if passed tile-layout && passed frontend-layout; then
-  run top-base-abstracts make top-abstracts TOP_ABSTRACT_VARIANT=base "$base_views" &&
-    run top-route make top-route "$base_views"
+  run top-base-abstracts make top-abstracts "${base_views[@]}" &&
+    run top-route make top-route "${base_views[@]}"
 fi
 
 await tile.repaired
 await frontend.repaired
 run top-abstracts make top-abstracts
-run top-layout make top-finish "$base_views"
+run top-layout make top-finish "${base_views[@]}"
 run top-eco make top-eco
 run top-signoff signoff run signoff/oga_top.toml -j 8 &
 
 # FUNCTIONAL ECO
-# Made beside the top's sign-off, from the same ECO database.
+# Made beside the top's sign-off, from the same ECO database. Its synthesis reads the partitions' ECO views.
+run eco-synth make eco-synth
 run top-eco-functional make top-eco-functional
 run top-eco-signoff signoff run signoff/oga_top_eco.toml -j 8
 run eco-bench tests/eco/run.sh build/eco/rtl
