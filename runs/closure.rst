@@ -422,7 +422,7 @@ Slack is open on ``detection_valid`` alone (setup -2.2 ps at SS, hold -3.1 ps at
 ECO inherits from ``top-eco-13``. The ECO bench (``tests/eco/run.sh``) passes on the patched RTL.
 
 The front end's budgets for the valid, and input transitions in the views
-------------------------------------------------------------------------
+-------------------------------------------------------------------------
 
 Budgets
 ~~~~~~~
@@ -538,6 +538,41 @@ coverage and lock checks of all three levels pass with the new test (34.9 s of b
 40 s that sign-off allows). Gate-level simulation and the tile's and top's mutant checks were not run on it
 before the clean-checkout run.
 
+The clean-checkout run
+----------------------
+
+This pass began with an empty build folder, so ``make signoff`` was started from a clean checkout of commit
+e977730. The partitions' layouts took three hours on 12 threads, with a continuous-integration run beside them
+for part of that time, and detailed routing was most of it. Run one step after another, the top's layout, its
+ECO, both top sign-offs and the own checks would have followed for about four hours more, longer than a working
+session. ``tests/signoff.sh`` therefore now routes the top against views of the partitions' routed databases
+while their ECO runs, and makes the functional ECO beside the top's sign-off (commits f98f941 and a661a8a).
+The second pass had already built the top so, and the two sets of views then differed by under 1 ps at the
+front end's worst pin (section Second pass from an empty build folder).
+
+Once both layouts had ended, the run was stopped and started again on the new schedule, and make took the
+routed partitions as up to date. The new schedule stopped at its first top step, since the early layout named
+only the view folder and not the partitions' routed variant, so the top's layout and the steps after it were
+started on their own, in the script's order and in the same build folder. The script now names both.
+
+================================  ==========================================================
+step                              state at the end of this pass
+================================  ==========================================================
+tile layout                       done in 2 h 30 min from the start
+front-end layout                  done in 2 h 57 min
+views of the routed partitions    done
+tile ECO                          round 1: setup +11.2 ps, hold -2.4 ps before repair; 182
+                                  hold buffers, 369 nets changed
+front-end ECO                     round 1: setup -10.4 ps, hold -5.1 ps before repair; 633
+                                  hold buffers, 1,306 nets changed
+top layout on the routed views    in detailed routing
+================================  ==========================================================
+
+The rest of the run (partition sign-offs, the top's ECO, both top sign-offs and the own checks) had not run when
+this pass ended. The partitions' layouts, made with the front end's new budgets from the start, leave the front
+end 10.4 ps short of setup before its ECO, against 25.3 ps when ``frontend-eco-8`` applied the budgets to the
+earlier layout.
+
 What is left
 ------------
 
@@ -552,8 +587,8 @@ run             change                                                 sign-off 
                 rounds
 ``top-eco-12``  the front end's budget for the valid at 51%, ECO's     +12.7           -6.5
                 first round timed with ``clk_core``
-``top-eco-13``  views with the partitions' derates, three rounds       -2.1 / -3.3    -5.6 / -3.5
-``top-eco-14``  the front end's budgets at 55% and -20 ps               not run        +35.5 / +18.8
+``top-eco-13``  views with the partitions' derates, three rounds       -2.1 / -3.3     -5.6 / -3.5
+``top-eco-14``  the front end's budgets at 55% and -20 ps              not run         +35.5 / +18.8
                 (``frontend-eco-8``), views with input transitions
 ==============  =====================================================  ==============  ==============
 

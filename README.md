@@ -14,32 +14,32 @@ edge next to the partition that it serves (run `top-eco-functional`, the functio
 
 ## Status
 
-The partitions sign off: the whole sign-off run ends SIGNOFF PASS at `oga_tile` (`tile-eco-4`) and
-`oga_frontend` (`frontend-eco-7`). The top (`top-eco-13`) and its functional ECO (`top-eco-functional`) pass
-every check but slack, which misses at one pin, `detection_valid` into the front end, by 2.1 ps in setup at SS
-and 3.3 ps in hold at FF in the test modes. Both runs end SIGNOFF OPEN with that miss on the pending list. The
-partition views now carry the partitions' own derates, so the top's sign-off sees this miss, which flat timing had
-found behind a passing top on the earlier views. Flat timing across the levels still misses, by 13.5 ps in setup
-at SS at a tile input that the distribution bus reaches with a slow edge, and at `detection_valid`. The scan
-shift simulation, the four-state reset simulation, the PLL view check, the latency test, the targets and the
-idle-power check pass. The block is not released: `STATUS.velocity_busy` is not settled, and no `make signoff`
-has run from a clean checkout.
+The partitions sign off, and the top is not yet signed off on its latest databases. The partitions end SIGNOFF PASS at `oga_tile` (`tile-eco-4`) and `oga_frontend` (`frontend-eco-8`, with the front
+end's new budgets for `detection_valid`). On `top-eco-14`, the top's ECO against views that carry the
+partitions' derates and limit their input transitions, flat timing across the levels meets every mode at both
+corners (setup +20.7 ps at SS, hold +4.8 ps at FF). Its own sign-off and that of its functional ECO were started
+and cut off with the session that made them, so the last complete top sign-off is that of `top-eco-13`, OPEN
+at `detection_valid` (setup -2.1 ps, hold -3.3 ps), which the new budgets address. The scan shift simulation,
+the four-state reset simulation, the PLL view check, the latency test, the targets and the idle-power check
+passed on `top-eco-13`. The block is not released: `STATUS.velocity_busy` is not settled, the tile's control
+mutant bar is met only with its access bench, which a release run does not count, and no `make signoff` has
+finished from a clean checkout.
 
-Figures come from the runs named in `runs/runs.rst`. The partitions ran on the flow of commit 8ec7369, and the
-top's ECO and the functional ECO on that of commit cbd8f02; later commits change documents, records and pending
-rows only. To save an hour, the top was placed, given its tree and routed against views of the partitions'
-routed databases before their ECO (`make top-abstracts TOP_ABSTRACT_VARIANT=base`), while `make signoff` waits
-for the ECO's views. Its ECO and every sign-off ran on the views of the ECO databases (Closure of the first full
-pass, sections Second pass from an empty build folder and Views with the partitions' derates).
+A clean-checkout `make signoff` of commit e977730 was started in this pass and moved, after the partitions'
+layouts, to the schedule of commit a661a8a, which routes the top against the partitions' routed views while their
+ECO runs. Its results so far are in Closure of the first full pass, section The clean-checkout run.
+
+Figures come from the runs named in `runs/runs.rst`. `tile-eco-4` ran on the flow of commit 8ec7369,
+`frontend-eco-8` on the constraints of commit 348270f, and `top-eco-14` on the views of commit 532f8f3.
 
 RTL is frozen at every level from commit c13fba9. Later changes to the frozen design go in as an ECO, as the
 requirements' section on sign-off describes.
 
 | target (requirements) | measured | run or test | state |
 |---|---|---|---|
-| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +18.3 ps; front end +11.0 ps; top -2.1 ps at one pin (`detection_valid`), every other endpoint met | tile-eco-4, frontend-eco-7, top-eco-13 | met in the partitions, open at the top |
-| hold at FF, 8 ps | tile +5.6 ps; front end +5.4 ps; top -3.3 ps at `detection_valid` in the test modes, met in the functional mode | same | met in the partitions, open at the top |
-| flat timing across the levels | func SS setup -13.5 ps (distribution bit into `u_tile3/range_t0[2]`, 746 ps of slew at the tile pin) and -5.6 ps (`detection_valid`); FF hold -3.5 ps in the test modes (`detection_valid`), +5.4 ps in the functional mode | tests/flat_sta on top-eco-13 | open |
+| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +18.3 ps; front end +18.2 ps; flat timing of the chip +20.7 ps; the top's own sign-off not completed on top-eco-14 (top-eco-13: -2.1 ps at `detection_valid`) | tile-eco-4, frontend-eco-8, flat-sta-14 on top-eco-14 | met in the partitions and flat, open at the top's sign-off |
+| hold at FF, 8 ps | tile +5.6 ps; front end +4.8 ps; flat timing of the chip +4.8 ps in every mode (top-eco-13's sign-off: -3.3 ps at `detection_valid` in the test modes) | same | met in the partitions and flat, open at the top's sign-off |
+| flat timing across the levels | func SS setup +20.7 ps, hold +15.4 ps; FF hold +4.8 ps in func, shift and capture | tests/flat_sta on top-eco-14 | met |
 | I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; port registers within sign-off's 45.45 ps window of the mean (sign-off clocks check) | top-eco-13 | met |
 | detection to kernel written at most 16 cycles | 12 cycles | tests/latency | met in RTL |
 | one detection every 2 cycles (goal at most 2.0) | 1.975 cycles per detection | bench run workload | met |
@@ -61,30 +61,32 @@ it misses (Partition routing and ECO). The four-state reset simulation finds no 
 
 ## Open items
 
-Everything below is listed in `signoff/pending` with its figure, or is an open issue of the project.
+The pending list (`signoff/pending`) holds the one sign-off item that is open on the latest databases. The rest
+are open work.
 
-- `detection_valid` into the front end (`oga_top:slack`, `oga_top_eco:slack`): setup -2.1 ps at SS into a
-  queue-entry clock-gate enable and hold -3.3 ps at FF in the test modes into the queue's write pointer, both
-  inside the front end. A delay or a clock shift in the top moves the two in opposite directions, so the front
-  end's own budgets for the valid must change (a later maximum, a minimum below zero) and its ECO run again. This
-  is the fifth attempt at this pin (Closure of the first full pass, section What is left).
-- Flat timing across the levels (`tests/flat_sta` on `top-eco-13`): setup -13.5 ps at SS from the distribution
-  register `tile_command_range[2]` into `u_tile3`, whose pin sees 746 ps of slew from a buffer that drives all
-  four tiles. The views' checks assume a sharp edge, and the views set no maximum transition on their inputs, so
-  neither the top's repair nor its sign-off sees it. Also setup -5.6 ps and test-mode hold -3.5 ps at
-  `detection_valid` (above). The functional hold misses of `top-eco-12` are met.
+- The top and its functional ECO are not signed off on `top-eco-14`. Their sign-off runs were cut off with the
+  session that made the databases. The sixth attempt at `detection_valid` (the front end's budgets at 55% of the
+  period at most and -20 ps at least, and views that time the transition at each input) met it in flat timing
+  with 35.5 ps of setup at SS and 18.8 ps of hold at FF (Closure of the first full pass, section The front end's
+  budgets for the valid). The top's own sign-off has not yet confirmed it.
+- The own checks (scan shift, PLL views, targets, idle power) last passed on `top-eco-13`, and have not run on
+  `top-eco-14`.
 - The ECO's port-register step on extracted wires (`ECO_PORT_WINDOW`) has not yet moved a register in any run.
 - `STATUS.velocity_busy` can never read 1, since the commit's APB write completes only after the computation. A
   front-end patch that answers the commit at once is drafted (`eco/frontend/`), but it changes when a set counts
   as committed and needs a functional ECO of the front end partition, so it is not applied. `tests/eco/status.sh`
-  fails on the frozen design and stays in as a listed miss.
+  fails on the frozen design and stays in as a listed miss (`tests:eco_status`).
 - The tile's control mutant bar is met only with the access bench. A release run counts the main bench alone,
-  which catches 13 of 20.
-- No `make signoff` has run from a clean checkout, so release 1.0 is not made.
+  which catches 13 of 20 against 14. Three attempts are recorded (Partition routing and ECO): access counts per
+  macro, runs from random start states, and 252 more runs of the main bench on the seven survivors.
+- The front end's mutant `frame_active = !awake` inverted survives. It keeps the front end's root clock gate
+  open, and its only effect at the ports is one more cycle before the first detection after a reset, which the
+  interface does not state.
+- No `make signoff` has finished from a clean checkout, so release 1.0 is not made.
 
-The functional ECO of `readout_last` is made and its own sign-off passes every check but the inherited slack
-miss above: frozen layout, equivalence against the patched RTL, the ECO bench and its planted fault, DRC and
-LVS. `make handoff` builds all 49 hand-off files from its database (`build/handoff`).
+The functional ECO of `readout_last` is made, and on `top-eco-13` its own sign-off passed every check but the
+inherited slack miss: frozen layout, equivalence against the patched RTL, the ECO bench and its planted fault,
+DRC and LVS. `make handoff` built all 49 hand-off files from that database (`build/handoff`).
 
 ## Documents
 
@@ -119,5 +121,6 @@ OpenROAD-flow-scripts.
     make power-check        # idle against workload standard-cell power from gate-level activity
     tests/latency/run.sh    # latency from acceptance to the last kernel row written
 
-Build results go to `build/`, which is not part of the repository. `make signoff` takes about three hours on 15
-cores.
+Build results go to `build/`, which is not part of the repository. `make signoff` routes the top against the
+partitions' routed views while their ECO runs, and signs off the functional ECO beside the top. In the clean-checkout run of
+this pass, the partitions' layouts alone took three hours.
