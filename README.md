@@ -56,7 +56,10 @@ requirements' section on sign-off describes.
 Coverage is 100% of lines and branches at every level. The tile catches 18 of 20 control mutants with its access
 bench, which counts macro reads and writes against the reference model, and 13 of 20 with the main bench alone,
 which is what a release run counts. The main bench's runs from random start states catch none of the seven that
-it misses (Partition routing and ECO). The four-state reset simulation finds no control output unknown after reset
+it misses (Partition routing and ECO). The front end's mutant check had failed once in continuous integration at
+25 of 30 against 26. The edges test now sets window edges that catch three of those survivors, and the check
+caught 29 of 30 in its own run and 28 of 30 in the continuous-integration run of commit 584aa31 (Closure of the
+first full pass, section Front-end mutants). The four-state reset simulation finds no control output unknown after reset
 (tests/xprop), and its self-test sees a copy without the queue reset fail.
 
 ## Open items
