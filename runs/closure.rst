@@ -535,8 +535,9 @@ arithmetic in Python found no difference over 194,000 random and edge cases, and
 own proof finished and replaced it. ``frame_active`` stays a survivor. Its only effect at the ports is one more
 cycle before the first detection is accepted after a reset, which the interface does not state. The bench,
 coverage and lock checks of all three levels pass with the new test (34.9 s of bench runs at the top, against the
-40 s that sign-off allows). Gate-level simulation and the tile's and top's mutant checks were not run on it
-before the clean-checkout run.
+40 s that sign-off allows). The continuous-integration run of commit 584aa31 (``.ci/run`` on a clean
+clone, 17 passed, 0 failed) then passed the mutant checks of all three levels, the front end at 28 of 30 with
+the compressor's proof undecided again. Gate-level simulation has not yet run with the new test.
 
 The clean-checkout run
 ----------------------
