@@ -3,12 +3,25 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff-all
 mkdir -p "$out"
-rm -f "$out"/*.status "$out"/*.routed "$out"/*.repaired
+rm -f "$out"/*.routed "$out"/*.repaired
+
+# A run takes longer than a working session. With --resume, a step that passed in an earlier run in this build
+# folder is kept, so use it only where no committed file has changed since that run began.
+resume=0
+if [ "${1:-}" = --resume ]; then
+  resume=1
+else
+  rm -f "$out"/*.status
+fi
 
 # Each step leaves its exit status beside its log, so steps can run side by side.
 run() {
   local name=$1
   shift
+  if [ $resume = 1 ] && passed "$name"; then
+    echo "== $name: passed in an earlier run, kept"
+    return 0
+  fi
   echo "== $name: $*"
   "$@" >"$out/$name.log" 2>&1
   echo $? >"$out/$name.status"

@@ -111,6 +111,7 @@ OpenROAD-flow-scripts.
 
     make ci                 # what CI runs: sign-off source checks, coverage and mutants, partitions placed, early sign-off
     make signoff            # every level rebuilt, routed, repaired by ECO and signed off whole, then the own checks
+    tests/signoff.sh --resume  # the same, keeping the steps that passed in an earlier run in this build folder
     make tile-finish        # any ORFS stage of a level: tile-place, frontend-cts, top-finish
     make tile-eco           # the ECO on a routed level, in rounds: tile-eco, frontend-eco, top-eco
     make top-eco-functional # the functional ECO on the routed top, from the patches in eco/
