@@ -556,23 +556,65 @@ routed partitions as up to date. The new schedule stopped at its first top step,
 only the view folder and not the partitions' routed variant, so the top's layout and the steps after it were
 started on their own, in the script's order and in the same build folder. The script now names both.
 
-================================  ==========================================================
-step                              state at the end of this pass
-================================  ==========================================================
-tile layout                       done in 2 h 30 min from the start
-front-end layout                  done in 2 h 57 min
-views of the routed partitions    done
-tile ECO                          round 1: setup +11.2 ps, hold -2.4 ps before repair; 182
-                                  hold buffers, 369 nets changed
-front-end ECO                     round 1: setup -10.4 ps, hold -5.1 ps before repair; 633
-                                  hold buffers, 1,306 nets changed
-top layout on the routed views    in detailed routing
-================================  ==========================================================
+That pass ended with the partition ECOs in their first round and the top in detailed routing, and every step
+that was running stopped with it. The next pass found the build folder as it was left and started ``make
+signoff`` again in it at commit 5424a4e, whose changes since e977730 are the bench's edges test, the script's
+schedule and the records. Make took both layouts and the views of the routed partitions as up to date, the top's
+detailed routing and the partition ECOs started again from their saved inputs, and nothing else ran beside the
+run. The top's finish stage, which needs the partitions' ECO GDS for its merge, was started early by hand and
+stopped there, and the script's own step then finished it.
 
-The rest of the run (partition sign-offs, the top's ECO, both top sign-offs and the own checks) had not run when
-this pass ended. The partitions' layouts, made with the front end's new budgets from the start, leave the front
-end 10.4 ps short of setup before its ECO, against 25.3 ps when ``frontend-eco-8`` applied the budgets to the
-earlier layout.
+====================================  ==============================================================
+step                                  result (second pass of the run)
+====================================  ==============================================================
+tile layout                           done in 2 h 30 min (first pass)
+front-end layout                      done in 2 h 57 min (first pass)
+views of the routed partitions        done (first pass)
+top layout on the routed views        routed in 68 min, detailed routing from its start
+tile ECO (``tile-eco-5``)             round 1: setup +11.2 ps, hold -2.4 ps before repair, 182 hold
+                                      buffers, 369 nets changed, detailed routing 2 h. Round 2 found
+                                      nothing (+18.9 ps, +5.6 ps). 2 h 13 min in all
+tile sign-off                         SIGNOFF PASS, 29 checks passed. Setup +18.3 ps at SS, hold
+                                      +5.6 ps at FF, 29 min on four threads
+front-end ECO (``frontend-eco-9``)    round 1: setup -10.4 ps, hold -5.1 ps before repair, 633 hold
+                                      buffers, 1,306 nets. Round 2: +0.2 ps and +4.5 ps before
+                                      repair, 150 hold buffers, 314 nets. Round 3 found nothing
+                                      (+18.0 ps, +5.4 ps). 4 h 24 min in all, each round's detailed
+                                      routing about 2 h
+front-end sign-off                    SIGNOFF FAIL on the record alone, whose power figure came from
+                                      the earlier layout of ``frontend-eco-8`` (1.026 mW against
+                                      1.002 mW, 2% allowed). Setup +18.0 ps at SS, hold +5.4 ps at
+                                      FF, 31 min on eight threads. Run again with ``--record`` on
+                                      the same database: SIGNOFF PASS, 27 checks passed, the front
+                                      end's figures renewed in the record
+top ECO (``top-eco-15``)              round 1: setup +43.8 ps, hold -25.4 ps before repair
+                                      (``scan_in[4]`` into the front end), 3,831 nets changed. Hold
+                                      repair stopped at -15.4 ps on the front end's
+                                      ``detection_valid`` (RSZ-0064). Round 2 on the routed wires:
+                                      +33.3 ps and -15.7 ps at the valid before repair, 107 hold
+                                      buffers, the valid not repaired (RSZ-0064), 218 nets changed.
+                                      In detailed routing when this pass ended
+====================================  ==============================================================
+
+.. image:: images/oga_frontend_route.png
+   :width: 400
+
+The front end after ``frontend-eco-9``, routed on M1 to M6. Its command and constant ports to the tiles are on
+the east edge and its scan pins on the north edge.
+
+The tile's ECO and sign-off give the figures of ``tile-eco-4`` to the tenth of a picosecond, from the same flow
+at the same thread count. Each ECO round routes the whole partition again from new guides (section ECO
+rounds), so a round costs as much as the first detailed route, and the front end's two rounds were most of the
+second pass. The top's own sign-off, the functional ECO and its sign-off, and the own checks had not run when
+this pass ended.
+
+The top's ECO on this run's databases leaves the front end's ``detection_valid`` 15.7 ps short of hold at FF
+on the routed wires of round 1, where ``top-eco-14`` had met it flat with 18.8 ps to spare. Its hold repair
+places buffers only where 45 ps of setup remain (``ECO_HOLD_SETUP_MARGIN``), and in two rounds it placed none
+that helped the valid. Both the top's tree and the front end's layout are new in this run. We have not yet read
+the valid's setup slack in this run or compared the front end's two views at that pin, so the cause is open.
+Round 3 and the top's sign-off will show whether the miss stands. ``tests/signoff.sh --resume`` continues the run in the same build folder and keeps the steps
+that passed.
 
 What is left
 ------------

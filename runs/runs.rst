@@ -55,6 +55,10 @@ top-eco-functional  sign-off    -2.2      -2.2       -3.1        0           0  
 frontend-eco-8      sign-off    +18.2     0          +4.8        0           0           PASS, valid budget 55% / -20 ps
 top-eco-14          ECO route   +20.8     0          +11.3       -           -           ECO's own timing, three rounds
 flat-sta-14         flat STA    +20.7     0          +4.8        -           -           PASS, every mode, both corners
+top-route-15        route       +43.8     0          -25.4       0           0           ECO's timing before repair
+tile-eco-5          sign-off    +18.3     0          +5.6        0           0           PASS, clean checkout
+frontend-eco-9      sign-off    +18.0     0          +5.4        0           0           PASS once recorded, clean checkout
+top-eco-15          ECO route   +33.3     0          -15.7       -           -           round 2 before repair, stopped
 ==================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 Records: ``trial-synthesis.rst``, ``tile-placement.rst``, ``frontend-placement.rst``, ``top-placement.rst``,

@@ -4,18 +4,18 @@ oga_frontend,bench_idle_end_ns,16095.8
 oga_frontend,bench_idle_start_ns,11573.5
 oga_frontend,bench_workload_end_ns,11562.5
 oga_frontend,bench_workload_start_ns,7040.2
-oga_frontend,cell_area_um2,7723.7
+oga_frontend,cell_area_um2,7712.13
 oga_frontend,core_area_um2,11453.1
 oga_frontend,die_area_um2,11929.8
 oga_frontend,excepted_endpoints,0
 oga_frontend,exceptions,3
-oga_frontend,hold_slack_ns,0.004764
+oga_frontend,hold_slack_ns,0.005355
 oga_frontend,period_ns,0.909
-oga_frontend,power_mw,1.00197
-oga_frontend,setup_slack_ns,0.018155
+oga_frontend,power_mw,1.02624
+oga_frontend,setup_slack_ns,0.018002
 oga_frontend,synth_cells,46749
 oga_frontend,timed_endpoints,67533
-oga_frontend,wire_length_um,227604
+oga_frontend,wire_length_um,226752
 oga_tile,bench_cycles_per_detection,1.975
 oga_tile,bench_idle_end_ns,16095.8
 oga_tile,bench_idle_start_ns,11573.5

@@ -25,12 +25,21 @@ passed on `top-eco-13`. The block is not released: `STATUS.velocity_busy` is not
 mutant bar is met only with its access bench, which a release run does not count, and no `make signoff` has
 finished from a clean checkout.
 
-A clean-checkout `make signoff` of commit e977730 was started in this pass and moved, after the partitions'
-layouts, to the schedule of commit a661a8a, which routes the top against the partitions' routed views while their
-ECO runs. Its results so far are in Closure of the first full pass, section The clean-checkout run.
+A clean-checkout `make signoff` is under way in a build folder of its own. It began at commit e977730 with the
+folder empty, and after the partitions' layouts it went on at commit 5424a4e, whose changes are the bench's edges
+test, the script's schedule and the records. In it the tile signs off again (`tile-eco-5`, SIGNOFF PASS, the
+figures of `tile-eco-4`), and the front end's new layout and ECO (`frontend-eco-9`) pass every other check with
+setup +18.0 ps and hold +5.4 ps. Its first sign-off failed only the record check, whose power figure came from the
+earlier layout of `frontend-eco-8` (1.026 mW against 1.002 mW, 2% allowed), and a second run with `--record` on the
+same database ends SIGNOFF PASS. The top was routed on the partitions' routed views, and its ECO (`top-eco-15`) was
+in its second round when this pass ended. On the routed wires of its first round the front end's `detection_valid`
+is 15.7 ps short of hold at FF, and the ECO's hold repair did not mend it. The top's sign-off, the functional ECO's
+and the own checks of this run have not run. `tests/signoff.sh --resume` continues the run and keeps the steps that
+passed (Closure of the first full pass, section The clean-checkout run).
 
 Figures come from the runs named in `runs/runs.rst`. `tile-eco-4` ran on the flow of commit 8ec7369,
-`frontend-eco-8` on the constraints of commit 348270f, and `top-eco-14` on the views of commit 532f8f3.
+`frontend-eco-8` on the constraints of commit 348270f, and `top-eco-14` on the views of commit 532f8f3. The
+clean-checkout run's `tile-eco-5`, `frontend-eco-9` and `top-eco-15` ran on the sources of commit 5424a4e.
 
 RTL is frozen at every level from commit c13fba9. Later changes to the frozen design go in as an ECO, as the
 requirements' section on sign-off describes.
@@ -85,7 +94,11 @@ are open work.
 - The front end's mutant `frame_active = !awake` inverted survives. It keeps the front end's root clock gate
   open, and its only effect at the ports is one more cycle before the first detection after a reset, which the
   interface does not state.
-- No `make signoff` has finished from a clean checkout, so release 1.0 is not made.
+- No `make signoff` has finished from a clean checkout, so release 1.0 is not made. The run under way has signed
+  off both partitions, and its top ECO leaves `detection_valid` 15.7 ps short of hold at FF after two rounds of
+  repair, where `top-eco-14` met it. The cause has not been traced.
+- Each ECO round routes its whole level again, about two hours a round in the front end, so the partition ECOs
+  take most of a `make signoff`.
 
 The functional ECO of `readout_last` is made, and on `top-eco-13` its own sign-off passed every check but the
 inherited slack miss: frozen layout, equivalence against the patched RTL, the ECO bench and its planted fault,
