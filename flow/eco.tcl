@@ -162,6 +162,100 @@ if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)]} {
   repair_timing_helper
 }
 
+# HOLD ENDPOINTS THAT THE REPAIR LEFT
+# repair_timing -hold leaves an endpoint alone when no buffer fits both its hold margin and
+# ECO_HOLD_SETUP_MARGIN (RSZ-0064). In top-eco-15 that was the front end's detection_valid pin, at -15.9 ps of
+# hold at FF in the test modes and +67.8 ps of setup at SS in sign-off's timing of round 1. Where ECO_HOLD_LADDER
+# names buffer masters, slowest first, such an endpoint gets buffers beside its pin one at a time. A buffer that
+# would take the pin's setup below ECO_HOLD_LADDER_SETUP (ps) is taken out again and the next master is tried,
+# until the pin reaches the hold margin or no master fits. On round 1's routed wires of top-eco-15, a dry run
+# added BUFx2_ASAP7_75t_R and BUFx2_ASAP7_75t_SL and took the pin from -15.7 to +6.1 ps of hold and from +68.6
+# to +15.7 ps of setup, in the ECO's own timing before routing.
+proc oga_pin_slack {pin side} {
+  set ends [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    utl::error FLW 934 "No $side path through [get_full_name $pin]."
+  }
+  return [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+}
+
+# insert_buffer may add a number to the names that it is given, so the buffer is found as the pin's driver.
+proc oga_pin_driver {pin} {
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 935 "[get_full_name $pin] has no driving cell."
+}
+
+proc oga_undo_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+if {[info exists ::env(ECO_HOLD_LADDER)] && [llength $::env(ECO_HOLD_LADDER)]} {
+  set hold_target $::env(HOLD_SLACK_MARGIN)
+  set setup_floor $::env(ECO_HOLD_LADDER_SETUP)
+  set ladder_count 0
+  set short {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend short [get_full_name [$end pin]]
+  }
+  set short [lsort -unique $short]
+  utl::info FLW 936 "Hold ladder: [llength $short] endpoints below 0 after repair."
+  foreach pin_name $short {
+    set pin [get_pins $pin_name]
+    set masters $::env(ECO_HOLD_LADDER)
+    while {[llength $masters]} {
+      set hold [oga_pin_slack $pin min]
+      set setup [oga_pin_slack $pin max]
+      if {$hold >= $hold_target} break
+      set master [lindex $masters 0]
+      set name eco_hold_ladder_${round}_$ladder_count
+      set location [[sta::sta_to_db_pin $pin] getAvgXY]
+      if {[lindex $location 0]} {
+        set location [lrange $location 1 2]
+      } else {
+        set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      }
+      insert_buffer -buffer_cell $master -load_pins $pin_name -buffer_name $name \
+        -net_name ${name}_net -location [lmap v $location {ord::dbu_to_microns $v}]
+      set buffer [oga_pin_driver $pin]
+      set name [$buffer getName]
+      set new_hold [oga_pin_slack $pin min]
+      set new_setup [oga_pin_slack $pin max]
+      if {$new_setup < $setup_floor} {
+        oga_undo_buffer $buffer
+        utl::info FLW 937 [format "Hold ladder %s: %s would take setup %.1f -> %.1f ps, hold %.1f -> %.1f; taken out." \
+          $pin_name $master $setup $new_setup $hold $new_hold]
+        set masters [lrange $masters 1 end]
+        continue
+      }
+      utl::info FLW 938 [format "Hold ladder %s: %s %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f." \
+        $pin_name $name $master $setup $new_setup $hold $new_hold]
+      incr ladder_count
+    }
+  }
+  utl::info FLW 939 "Hold ladder: $ladder_count buffers."
+}
+
+# A dry run for judging a change: ECO_STOP_BEFORE_ROUTE=1 ends the round after the repairs, with the timing
+# that the router would start from, and writes nothing.
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay min -group_path_count 5 -format end
+  exit
+}
+
 # PORT REGISTERS
 # The tree stage holds port registers within TREE_PORT_WINDOW of their clock's mean on estimated wires, and the
 # routed clock wires then moved one of them to 49.1 and 49.4 ps (top-eco-9, top-eco-10) against sign-off's

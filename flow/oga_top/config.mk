@@ -77,6 +77,11 @@ export ECO_HOLD_MARGIN = 10
 # gate (shared with its activity timer, whose late clock wants the hold) cost 30 to 35 ps of setup once routed,
 # against the 15 ps margin that the repair kept. Hold buffers now go only where 45 ps of setup slack is left.
 export ECO_HOLD_SETUP_MARGIN = 45
+# With that margin the repair added nothing at the front end's detection_valid pin, which top-eco-15 left
+# 15.7 ps short of hold after two rounds. The hold ladder steps such an endpoint with single buffers, slowest
+# first, while the pin keeps 15 ps of setup, the ECO's setup margin.
+export ECO_HOLD_LADDER = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+export ECO_HOLD_LADDER_SETUP = 15
 
 # GDS
 # The PLL is a black box with no layout here, and the grid macros inside the partitions have none either.
