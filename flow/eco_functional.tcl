@@ -85,11 +85,23 @@ set stage_net NULL
 if {[$stage_register findITerm Q] ne "NULL"} {
   set stage_net [[$stage_register findITerm Q] getNet]
 } else {
-  foreach iterm [[[$stage_register findITerm QN] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
-      set stage_net [[eco_output $inst] getNet]
+  # Repair may put buffers between QN and the inverter (two in top-eco-16), so they are followed.
+  set inverted_nets [list [[$stage_register findITerm QN] getNet]]
+  while {[llength $inverted_nets] && $stage_net eq "NULL"} {
+    set next {}
+    foreach net $inverted_nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} {
+          set stage_net [[eco_output $inst] getNet]
+        } elseif {[string match BUF* $master]} {
+          lappend next [[eco_output $inst] getNet]
+        }
+      }
     }
+    set inverted_nets $next
   }
 }
 if {$stage_net eq "NULL"} {
@@ -98,6 +110,9 @@ if {$stage_net eq "NULL"} {
 
 # The same net must qualify readout_valid, through the AND gate behind its port buffer.
 set valid_gate [eco_driver [lindex [eco_inputs [eco_port_buffer $block readout_valid]] 0]]
+while {[string match BUF* [[$valid_gate getMaster] getName]]} {
+  set valid_gate [eco_driver [lindex [eco_inputs $valid_gate] 0]]
+}
 if {[lsearch -exact [eco_inputs $valid_gate] $stage_net] < 0} {
   utl::error FLW 945 "[$stage_net getName] does not reach readout_valid's gate [$valid_gate getName]."
 }

@@ -616,6 +616,54 @@ the valid's setup slack in this run or compared the front end's two views at tha
 Round 3 and the top's sign-off will show whether the miss stands. ``tests/signoff.sh --resume`` continues the run in the same build folder and keeps the steps
 that passed.
 
+The valid on the clean run's databases
+--------------------------------------
+
+Sign-off's slack check on round 1's database of ``top-eco-15`` (``--only slack``) agrees with the ECO's own
+timing:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.007542 ns (at least 0), detection_valid to u_frontend/detection_valid
+   fail hold/shift/FF: -0.015887 ns (at least 0), detection_valid to u_frontend/detection_valid
+   fail hold/capture/FF: -0.015887 ns (at least 0), detection_valid to u_frontend/detection_valid
+
+The same path has +67.8 ps of setup at SS in the functional mode, so the window at the pin is open and the
+repair did not use it. Its hold buffers go only where 45 ps of setup remain (``ECO_HOLD_SETUP_MARGIN``) and aim
+14 ps past zero, and a buffer on this path costs about 2.9 times at SS what it gains at FF, so no single step
+met both margins and the repair left the pin (RSZ-0064).
+
+The miss itself comes from the tree. The input budget counts from the top's reference register, which sits behind
+the readout merge's two clock gates, while the front end's registers hang on its clock pin behind the partition's
+own tree. Their arrivals move differently between the corners:
+
+==========================================  ==============  ==============
+clock arrival (functional mode)             FF (ps)         SS (ps)
+==========================================  ==============  ==============
+the top's reference register                353.4           693.1
+``u_frontend/clk``                          270.8           377.2
+front-end registers (view's tree, min-max)  407 to 450      592 to 648
+==========================================  ==============  ==============
+
+At FF the front end's registers are 54 to 97 ps after the top's mean, and at SS 45 to 101 ps before it. The
+valid reaches the pin 32 ps after the reference register at FF, about 43 ps ahead of the middle of that range, where
+the front end's own sign-off assumes at most 20 ps. Balancing the partition's clock pin at both corners needs a
+change to the top's tree, which restarts the top's layout, so it is left open.
+
+The ECO now has a hold ladder for such endpoints (``ECO_HOLD_LADDER``). After the repair, each endpoint still
+below zero gets single buffers beside its pin, slowest first, and a buffer that would take the pin's setup below
+15 ps is taken out again. A dry run of round 2 on round 1's routed wires (``ECO_STOP_BEFORE_ROUTE``) gave:
+
+.. code-block:: text
+
+   Hold ladder u_frontend/detection_valid: BUFx2_ASAP7_75t_R would take setup 23.9 -> -3.9 ps, hold -0.1 -> 10.6; taken out.
+   Hold ladder u_frontend/detection_valid: BUFx2_ASAP7_75t_L would take setup 23.9 -> 8.5 ps, hold -0.1 -> 7.9; taken out.
+   Hold ladder u_frontend/detection_valid: eco_hold_ladder_2_18127 BUFx2_ASAP7_75t_SL, setup 23.9 -> 15.7 ps, hold -0.1 -> 6.1.
+
+The first buffer (``BUFx2_ASAP7_75t_R``) had taken the pin from -15.7 ps to -0.1 ps of hold and from +68.6 ps
+to +23.9 ps of setup. These figures are the ECO's, with the new buffers' wires not yet routed. The top's ECO of
+the clean run was started again with the ladder (``top-eco-16``).
+
 What is left
 ------------
 
