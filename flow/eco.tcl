@@ -215,9 +215,9 @@ if {[info exists ::env(ECO_HOLD_LADDER)] && [llength $::env(ECO_HOLD_LADDER)]} {
     set pin [get_pins $pin_name]
     set masters $::env(ECO_HOLD_LADDER)
     while {[llength $masters]} {
-      set hold [oga_pin_slack $pin min]
-      set setup [oga_pin_slack $pin max]
-      if {$hold >= $hold_target} break
+      set pin_hold [oga_pin_slack $pin min]
+      set pin_setup [oga_pin_slack $pin max]
+      if {$pin_hold >= $hold_target} break
       set master [lindex $masters 0]
       set name eco_hold_ladder_${round}_$ladder_count
       set location [[sta::sta_to_db_pin $pin] getAvgXY]
@@ -235,12 +235,12 @@ if {[info exists ::env(ECO_HOLD_LADDER)] && [llength $::env(ECO_HOLD_LADDER)]} {
       if {$new_setup < $setup_floor} {
         oga_undo_buffer $buffer
         utl::info FLW 937 [format "Hold ladder %s: %s would take setup %.1f -> %.1f ps, hold %.1f -> %.1f; taken out." \
-          $pin_name $master $setup $new_setup $hold $new_hold]
+          $pin_name $master $pin_setup $new_setup $pin_hold $new_hold]
         set masters [lrange $masters 1 end]
         continue
       }
       utl::info FLW 938 [format "Hold ladder %s: %s %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f." \
-        $pin_name $name $master $setup $new_setup $hold $new_hold]
+        $pin_name $name $master $pin_setup $new_setup $pin_hold $new_hold]
       incr ladder_count
     }
   }
