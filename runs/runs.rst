@@ -59,6 +59,10 @@ top-route-15        route       +43.8     0          -25.4       0           0  
 tile-eco-5          sign-off    +18.3     0          +5.6        0           0           PASS, clean checkout
 frontend-eco-9      sign-off    +18.0     0          +5.4        0           0           PASS once recorded, clean checkout
 top-eco-15          ECO route   +33.3     0          -15.7       -           -           round 2 before repair, stopped
+top-eco-16          ECO route   +9.6      0          +9.1        -           -           ECO's own timing, hold ladder, 2 rounds
+top-eco-16          sign-off    +8.5      0          +9.1        0           0           every check but the record
+top-eco-16          sign-off    +8.5      0          +9.1        0           0           PASS with --record, clean checkout
+flat-sta-16         flat STA    +12.3     0          +5.6        -           -           PASS, every mode, both corners
 ==================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 Records: ``trial-synthesis.rst``, ``tile-placement.rst``, ``frontend-placement.rst``, ``top-placement.rst``,

@@ -10,56 +10,57 @@ nearest static hit and streams the grid out. It is built in ASAP7 at 1.1 GHz wit
 
 The routed top, 419 by 210 um: the front end and the PLL (south-west corner) in the west column, the four tiles,
 and the readout merge in the east column, under the M8 and M9 power mesh. Each chain's scan pins sit on the die
-edge next to the partition that it serves (run `top-eco-functional`, the functional ECO on `top-eco-13`).
+edge next to the partition that it serves (run `top-eco-functional-16`, the functional ECO on `top-eco-16`).
 
 ## Status
 
-The partitions sign off, and the top is not yet signed off on its latest databases. The partitions end SIGNOFF PASS at `oga_tile` (`tile-eco-4`) and `oga_frontend` (`frontend-eco-8`, with the front
-end's new budgets for `detection_valid`). On `top-eco-14`, the top's ECO against views that carry the
-partitions' derates and limit their input transitions, flat timing across the levels meets every mode at both
-corners (setup +20.7 ps at SS, hold +4.8 ps at FF). Its own sign-off and that of its functional ECO were started
-and cut off with the session that made them, so the last complete top sign-off is that of `top-eco-13`, OPEN
-at `detection_valid` (setup -2.1 ps, hold -3.3 ps), which the new budgets address. The scan shift simulation,
-the four-state reset simulation, the PLL view check, the latency test, the targets and the idle-power check
-passed on `top-eco-13`. The block is not released: `STATUS.velocity_busy` is not settled, the tile's control
-mutant bar is met only with its access bench, which a release run does not count, and no `make signoff` has
-finished from a clean checkout.
+A `make signoff` from a clean checkout has run through every level in one build folder. It began at commit
+e977730 with the folder empty, went on at commit 5424a4e, and was finished at commit 41cf24e with
+`tests/signoff.sh --resume`, which keeps the steps that passed (Closure of the first full pass, sections The
+clean-checkout run and Third pass of the clean-checkout run). In it:
 
-A clean-checkout `make signoff` is under way in a build folder of its own. It began at commit e977730 with the
-folder empty, and after the partitions' layouts it went on at commit 5424a4e, whose changes are the bench's edges
-test, the script's schedule and the records. In it the tile signs off again (`tile-eco-5`, SIGNOFF PASS, the
-figures of `tile-eco-4`), and the front end's new layout and ECO (`frontend-eco-9`) pass every other check with
-setup +18.0 ps and hold +5.4 ps. Its first sign-off failed only the record check, whose power figure came from the
-earlier layout of `frontend-eco-8` (1.026 mW against 1.002 mW, 2% allowed), and a second run with `--record` on the
-same database ends SIGNOFF PASS. The top was routed on the partitions' routed views, and its ECO (`top-eco-15`) was
-in its second round when this pass ended. On the routed wires of its first round the front end's `detection_valid`
-is 15.7 ps short of hold at FF, and the ECO's hold repair did not mend it. The top's sign-off, the functional ECO's
-and the own checks of this run have not run. `tests/signoff.sh --resume` continues the run and keeps the steps that
-passed (Closure of the first full pass, section The clean-checkout run).
+- `oga_tile` (`tile-eco-5`) ends SIGNOFF PASS, with setup +18.3 ps and hold +5.6 ps.
+- `oga_frontend` (`frontend-eco-9`) ends SIGNOFF PASS, with setup +18.0 ps and hold +5.4 ps, once its record
+  carried this layout's figures.
+- `oga_top` (`top-eco-16`) passes every check but the record, with setup +8.5 ps at SS and hold +9.1 ps at FF.
+  The record's cell area and wire length came from the layout of `top-eco-13`. Run again with `--record` on the
+  same database, it ends SIGNOFF PASS with 29 checks passed, and `runs/signoff.csv` carries the new figures.
+- Flat timing across the levels meets every mode at both corners (setup +12.3 ps at SS, hold +5.6 ps at FF), and
+  the scan shift simulation, the four-state reset simulation, the PLL view check, the latency test and the
+  idle-power check pass. The targets check failed once in the run, because it read the top's sign-off report while
+  the `--record` run was writing it, and passed when run again after that run.
+- The functional ECO of `readout_last` was made on `top-eco-16` (`top-eco-functional-16`). Its sign-off run was
+  stopped to leave the machine to the top's, and has not run to its end on this database.
 
-Figures come from the runs named in `runs/runs.rst`. `tile-eco-4` ran on the flow of commit 8ec7369,
-`frontend-eco-8` on the constraints of commit 348270f, and `top-eco-14` on the views of commit 532f8f3. The
-clean-checkout run's `tile-eco-5`, `frontend-eco-9` and `top-eco-15` ran on the sources of commit 5424a4e.
+The front end's `detection_valid` had missed hold at the top on this run's databases (-15.7 ps at FF), with
+67.8 ps of setup to spare. The ECO's new hold ladder closed it with two buffers beside the pin (Closure of the
+first full pass, section The valid on the clean run's databases). The block is not released:
+`STATUS.velocity_busy` is not settled, the functional ECO's sign-off has not finished on the run's databases,
+and the tile's control mutant bar is met only with its access bench, which a release run does not count.
+
+Figures come from the runs named in `runs/runs.rst`, all of the clean-checkout run: `tile-eco-5` and
+`frontend-eco-9` on the sources of commit 5424a4e, `top-eco-16` and `flat-sta-16` on those of commit 41cf24e,
+and `top-eco-functional-16` on its script as fixed in commit 76a74f8.
 
 RTL is frozen at every level from commit c13fba9. Later changes to the frozen design go in as an ECO, as the
 requirements' section on sign-off describes.
 
 | target (requirements) | measured | run or test | state |
 |---|---|---|---|
-| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +18.3 ps; front end +18.2 ps; flat timing of the chip +20.7 ps; the top's own sign-off not completed on top-eco-14 (top-eco-13: -2.1 ps at `detection_valid`) | tile-eco-4, frontend-eco-8, flat-sta-14 on top-eco-14 | met in the partitions and flat, open at the top's sign-off |
-| hold at FF, 8 ps | tile +5.6 ps; front end +4.8 ps; flat timing of the chip +4.8 ps in every mode (top-eco-13's sign-off: -3.3 ps at `detection_valid` in the test modes) | same | met in the partitions and flat, open at the top's sign-off |
-| flat timing across the levels | func SS setup +20.7 ps, hold +15.4 ps; FF hold +4.8 ps in func, shift and capture | tests/flat_sta on top-eco-14 | met |
-| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; port registers within sign-off's 45.45 ps window of the mean (sign-off clocks check) | top-eco-13 | met |
+| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +18.3 ps; front end +18.0 ps; top +8.5 ps (at `detection_valid`); flat timing of the chip +12.3 ps | tile-eco-5, frontend-eco-9, top-eco-16, flat-sta-16 | met |
+| hold at FF, 8 ps | tile +5.6 ps; front end +5.4 ps; top +9.1 ps; flat timing of the chip +5.6 ps in every mode | same | met |
+| flat timing across the levels | func SS setup +12.3 ps, hold +15.4 ps; FF hold +5.6 ps in func, shift and capture | tests/flat_sta on top-eco-16 | met |
+| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; port registers within sign-off's 45.45 ps window of the mean (sign-off clocks check) | top-eco-16 | met |
 | detection to kernel written at most 16 cycles | 12 cycles | tests/latency | met in RTL |
 | one detection every 2 cycles (goal at most 2.0) | 1.975 cycles per detection | bench run workload | met |
-| SLVT at most 35% of cells | tile 21.5%, front end 3.8%, top 10.3%, chip 15.7% (tile four times) | tests/targets on top-eco-13 | met |
-| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement, within the 3 points that the specification allows for placement's resizing (67.9% routed in the front end) | tests/targets | met |
-| channels at most 12 um | widest 10.01 um, six channels | tests/targets | met |
+| SLVT at most 35% of cells | tile 21.5%, front end 3.7%, top 9.9%, chip 15.6% (tile four times) | tests/targets on top-eco-16 | met |
+| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement, within the 3 points that the specification allows for placement's resizing (67.7% routed in the front end) | tests/targets on top-eco-16 | met |
+| channels at most 12 um | widest 10.01 um, six channels | tests/targets on top-eco-16 | met |
 | partitions M1-M6, top M7, M8-M9 power | as built; every level routes clean (router check, DRC and LVS) | sign-off routing, drc, lvs | met |
-| static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.28% and 1.59% | sign-off ir, tests/targets on top-eco-13 | met |
-| PLL reference transition at most 40 ps | 12.3 ps at SS, 6.5 ps at FF | tests/targets | met |
-| idle power at most 15% of the workload's | 1.74 mW idle against 25.49 mW in the workload window, 6.82% (standard cells at TT, gate-level activity of the final netlists) | make handoff on top-eco-functional | met |
-| full scan | 16 chains at the top: 15 of 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail) and one pclk chain of 101, all shift with the traced length in 1,876 cycles; the front end's seven re-ordered chains shift alone in 1,720 | tests/scan on top-eco-13 | met |
+| static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.22% and 1.59% | sign-off ir, tests/targets on top-eco-16 | met |
+| PLL reference transition at most 40 ps | 12.3 ps at SS, 6.5 ps at FF | tests/targets on top-eco-16 | met |
+| idle power at most 15% of the workload's | 1.70 mW idle against 25.60 mW in the workload window, 6.65% (standard cells at TT, gate-level activity of the final netlists) | tests/power on top-eco-16 | met |
+| full scan | 16 chains at the top: 15 of 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail) and one pclk chain of 101, all shift with the traced length in 1,876 cycles; the front end's seven re-ordered chains shift alone in 1,720 | tests/scan on top-eco-16 | met |
 | die area goals | tile 11,175.6 um2 (at most 11,180), front end 11,929.8 (11,935), top 87,797 (87,800) | sign-off goals | met |
 
 Coverage is 100% of lines and branches at every level. The tile catches 18 of 20 control mutants with its access
@@ -76,33 +77,33 @@ first full pass, section Front-end mutants). The four-state reset simulation fin
 The pending list (`signoff/pending`) holds the one sign-off item that is open on the latest databases. The rest
 are open work.
 
-- The top and its functional ECO are not signed off on `top-eco-14`. Their sign-off runs were cut off with the
-  session that made the databases. The sixth attempt at `detection_valid` (the front end's budgets at 55% of the
-  period at most and -20 ps at least, and views that time the transition at each input) met it in flat timing
-  with 35.5 ps of setup at SS and 18.8 ps of hold at FF (Closure of the first full pass, section The front end's
-  budgets for the valid). The top's own sign-off has not yet confirmed it.
-- The own checks (scan shift, PLL views, targets, idle power) last passed on `top-eco-13`, and have not run on
-  `top-eco-14`.
-- The ECO's port-register step on extracted wires (`ECO_PORT_WINDOW`) has not yet moved a register in any run.
-- `STATUS.velocity_busy` can never read 1, since the commit's APB write completes only after the computation. A
-  front-end patch that answers the commit at once is drafted (`eco/frontend/`), but it changes when a set counts
-  as committed and needs a functional ECO of the front end partition, so it is not applied. `tests/eco/status.sh`
-  fails on the frozen design and stays in as a listed miss (`tests:eco_status`).
+- `STATUS.velocity_busy` can never read 1, since the commit's APB write completes only after the computation.
+  `tests/eco/status.sh` fails on the frozen design and passes with the front-end patch in `eco/frontend/`, and
+  stays in as a listed miss (`tests:eco_status`). The front end's functional ECO is begun but not made
+  (`make frontend-eco-synth frontend-eco-functional`, `signoff/oga_frontend_eco.toml`). It adds an AND2 and a
+  NAND2 for the lock, moves five decode pins and `config_done`'s response, and removes one gate. On the
+  legalised database before routing, sign-off's equivalence check against the patched RTL passes, and the same
+  check on the unchanged database fails. Detailed routing of its eight nets did not converge in two tries on four
+  threads (564 spacing violations on M1 and M2 after the first iteration, 522 after the second). The front end's
+  main bench also fails on the patched RTL, because its reference model and the interface (section Commit and
+  apply) still state that the commit's write completes once the computation has ended, so both must change with
+  the patch.
+- The functional ECO's sign-off (`signoff/oga_top_eco.toml`) has not run to its end on `top-eco-functional-16`.
+  Its last complete run, on `top-eco-13`, passed every check but the slack miss that it inherited.
 - The tile's control mutant bar is met only with the access bench. A release run counts the main bench alone,
   which catches 13 of 20 against 14. Three attempts are recorded (Partition routing and ECO): access counts per
   macro, runs from random start states, and 252 more runs of the main bench on the seven survivors.
 - The front end's mutant `frame_active = !awake` inverted survives. It keeps the front end's root clock gate
   open, and its only effect at the ports is one more cycle before the first detection after a reset, which the
   interface does not state.
-- No `make signoff` has finished from a clean checkout, so release 1.0 is not made. The run under way has signed
-  off both partitions, and its top ECO leaves `detection_valid` 15.7 ps short of hold at FF after two rounds of
-  repair, where `top-eco-14` met it. The cause has not been traced.
+- The top's tree puts the front end's registers 54 to 97 ps after the top's mean arrival at FF and 45 to 101 ps
+  before it at SS, so `detection_valid` has a narrow window at the front end's pin. The ECO's hold ladder closes
+  it with two buffers, leaving 8.5 ps of setup. Balancing the partition's clock pin at both corners needs a change
+  to the top's tree and a new top layout.
+- The ECO's port-register step on extracted wires (`ECO_PORT_WINDOW`) has not yet moved a register in any run.
 - Each ECO round routes its whole level again, about two hours a round in the front end, so the partition ECOs
   take most of a `make signoff`.
-
-The functional ECO of `readout_last` is made, and on `top-eco-13` its own sign-off passed every check but the
-inherited slack miss: frozen layout, equivalence against the patched RTL, the ECO bench and its planted fault,
-DRC and LVS. `make handoff` built all 49 hand-off files from that database (`build/handoff`).
+- Release 1.0 is not made, since `STATUS.velocity_busy` is open and the functional ECO's sign-off has not finished.
 
 ## Documents
 
