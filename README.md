@@ -29,8 +29,10 @@ clean-checkout run and Third pass of the clean-checkout run). In it:
   the scan shift simulation, the four-state reset simulation, the PLL view check, the latency test and the
   idle-power check pass. The targets check failed once in the run, because it read the top's sign-off report while
   the `--record` run was writing it, and passed when run again after that run.
-- The functional ECO of `readout_last` was made on `top-eco-16` (`top-eco-functional-16`). Its sign-off run was
-  stopped to leave the machine to the top's, and has not run to its end on this database.
+- The functional ECO of `readout_last` was made on `top-eco-16` (`top-eco-functional-16`). Its whole sign-off run
+  was stopped to leave the machine to the top's. A run without DRC, LVS and mutants ends SIGNOFF PARTIAL with all
+  27 checks that it ran passed, among them the frozen layout, equivalence against the patched RTL, slack and the
+  ECO bench. DRC, LVS, mutants, the planted fault and the record have not run on this database.
 
 The front end's `detection_valid` had missed hold at the top on this run's databases (-15.7 ps at FF), with
 67.8 ps of setup to spare. The ECO's new hold ladder closed it with two buffers beside the pin (Closure of the
@@ -89,7 +91,9 @@ are open work.
   apply) still state that the commit's write completes once the computation has ended, so both must change with
   the patch.
 - The functional ECO's sign-off (`signoff/oga_top_eco.toml`) has not run to its end on `top-eco-functional-16`.
-  Its last complete run, on `top-eco-13`, passed every check but the slack miss that it inherited.
+  DRC, LVS, mutants, its planted fault and the record are not run there, and its record still holds the figures
+  of `top-eco-13`, so a whole run needs `--record`. Its last complete run, on `top-eco-13`, passed every check
+  but the slack miss that it inherited.
 - The tile's control mutant bar is met only with the access bench. A release run counts the main bench alone,
   which catches 13 of 20 against 14. Three attempts are recorded (Partition routing and ECO): access counts per
   macro, runs from random start states, and 252 more runs of the main bench on the seven survivors.
