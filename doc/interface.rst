@@ -124,8 +124,9 @@ address    name                   access  fields                                
 =========  =====================  ======  ======================================================  ===========
 0x100      ``CONTROL``            W       [0] clear, [1] commit; reads 0                          -
 0x104      ``STATUS``             R       [0] commit pending, [1] clear busy, [2] velocity        0
-                                          busy, [5:4] phase (0 update, 1 sweep, 2 drain,
-                                          3 readout), [6] queue empty
+                                          busy (a commit's velocity is being computed), [5:4]
+                                          phase (0 update, 1 sweep, 2 drain, 3 readout), [6]
+                                          queue empty
 0x108      ``ENGINE``             RW      [0] readout enable                                      0
 0x10C      ``GRID``               RW      [2:0] hit_shift, [15:8] miss_decrement, [23:16]         0, 4,
                                           logodds_min (signed), [31:24] logodds_max (signed)      -128, 127
@@ -156,14 +157,38 @@ write has completed, and a command already in flight may use either value. Softw
 Commit and apply
 ~~~~~~~~~~~~~~~~
 
-* Writing 1 to ``CONTROL`` bit 1 computes the sensor velocity from the staged ego motion and sets commit pending.
-  The write completes once the computation has ended. ``STATUS`` bit 2 is 1 only during that computation, while
-  the commit write itself holds the bus, so software always reads it as 0.
-* A commit while one is pending, and any write to a staged register or table word while one is pending, ends with
-  ``apb_pslverr`` and changes nothing.
+* Writing 1 to ``CONTROL`` bit 1 starts the sensor velocity computation from the staged ego motion. The front end
+  answers every core access on the cycle after its request, the commit included, so the write completes while the
+  computation is still running.
+* The computation takes 36 ``clk_core`` cycles. ``STATUS`` bit 2 is set at the edge where the front end takes the
+  commit write, and falls 36 edges later, at the same edge that sets commit pending (bit 0). A read returns the
+  state from before the edge at which the front end takes it.
+* While the computation runs or a commit is pending, a commit, a write to a staged register and a write to a table
+  word end with ``apb_pslverr`` and change nothing. A ``CONTROL`` write with bit 1 set is refused as a whole, so its
+  clear bit is ignored too. A clear alone is accepted.
 * The pending set becomes active when the first word after a frame end, or after the core reset, is taken from the
   queue into the gate. Every word counts, including an empty frame-end word and a malformed word. That word and all
   later ones use the new set. ``APPLIED_FRAME`` then holds the current frame number, and commit pending clears.
+* A commit whose computation has not ended when that word enters the gate is applied at the first word of the
+  following frame. Software that needs the set in the next frame polls ``STATUS`` until bit 2 reads 0 before it
+  sends the frame.
+
+The frozen RTL differs in one point. Its commit write completes only after the computation has ended, so ``STATUS``
+bit 2 always reads 0 and commit pending is already set when the write completes. The front end's functional ECO
+(patch ``eco/frontend/oga_frontend_velocity_busy.patch``) gives the behaviour above.
+
+Software sees the computation across the clock crossing, so we verify it with two windows:
+
+* The front end takes a core access four to six ``clk_core`` periods after the ``pclk`` edge that starts the
+  transfer (the first edge with ``apb_psel`` high). The spread allows one edge for the request synchronizer.
+* A word taken at the detection port while the queue is empty, the engine is in the update phase and no clear is
+  running enters the gate at the next edge. A word that waits behind a frame enters it after the frame's last
+  readout beat at the earliest.
+
+The testbench places each commit's 36 cycles with the first window. It accepts either value of ``STATUS`` bits 0
+and 2 only for a read whose edge can lie on both sides of the computation's end, and requires the exact value
+otherwise. A frame takes the set only when its first word surely enters the gate after the end. A frame whose first
+word can meet the end is reported as an error, so the tests keep their frames clear of it.
 
 Macro accesses
 --------------
@@ -217,8 +242,11 @@ clear outside the update phase              The clear runs at the start of the n
                                             detection of that phase.
 commit against a frame                      A set committed during frame N applies from the first word after
                                             frame N's end word. A set committed before the first word after a
-                                            frame end applies to that frame.
-staged write while a commit is pending      Refused with ``apb_pslverr``.
+                                            frame end applies to that frame. In both cases the computation must
+                                            have ended when that word enters the gate, or the set applies one
+                                            frame later.
+staged write during a commit                Refused with ``apb_pslverr`` while the commit is computed or
+                                            pending, as are a table write and another commit. Nothing changes.
 ``GRID`` or ``ENGINE`` write during a       Commands issued after the write completes use the new value. The order
 frame                                       is free for commands in flight.
 APB core access during core reset           Ends at once with ``apb_pslverr``, read data 0, nothing written.

@@ -92,8 +92,10 @@ A static reflector seen in direction (cos, sin) from a sensor moving at (vx, vy)
 A detection that fails the gate is dropped. It adds no kernel, records no hit, and is counted in ``GATED_COUNT``.
 
 The velocity is computed by one shift-add multiplier in 36 cycles, because a commit is rare and two 16x16
-multipliers at 1.1 GHz would cost area and a pipeline of their own. The commit's APB write completes only when the
-computation has ended.
+multipliers at 1.1 GHz would cost area and a pipeline of their own. The commit's APB write completes at once, and
+``STATUS`` shows the computation as velocity busy until the set is pending. In the frozen RTL the write completed
+only when the computation had ended, so velocity busy could never be read as 1. The front end's functional ECO
+changes this (Dolerite-OGA interface, section Commit and apply).
 
 Sensor model
 ------------

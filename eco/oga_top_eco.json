@@ -38,18 +38,18 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=edges",
-      "+test=clamps",
-      "+test=frames",
-      "+test=commit",
-      "+test=pll",
-      "+test=resets",
-      "+test=reset_lengths",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+23"
+      "+test=workload +eco_velocity_busy",
+      "+test=random +seed=1 +eco_velocity_busy",
+      "+test=random +seed=2 +eco_velocity_busy",
+      "+test=edges +eco_velocity_busy",
+      "+test=clamps +eco_velocity_busy",
+      "+test=frames +eco_velocity_busy",
+      "+test=commit +eco_velocity_busy",
+      "+test=pll +eco_velocity_busy",
+      "+test=resets +eco_velocity_busy",
+      "+test=reset_lengths +eco_velocity_busy",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11 +eco_velocity_busy",
+      "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+23 +eco_velocity_busy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,10 +49,12 @@ FRONTEND_ECO_WORK_HOME ?= $(FRONTEND_ECO_ROOT)/build/oga_frontend
 FRONTEND_ECO_SOURCE_VARIANT ?= eco
 FRONTEND_ECO_VARIANT ?= eco_functional
 FRONTEND_ECO_STOP ?=
+# The router repeats exactly at a fixed thread count: 7 leaves room for a sign-off run of 8 beside it.
+FRONTEND_ECO_CORES ?= 7
 FRONTEND_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile SHELL='/bin/bash -o pipefail' \
 	DESIGN_CONFIG=$(FRONTEND_ECO_ROOT)/flow/oga_frontend/config.mk \
 	WORK_HOME=$(FRONTEND_ECO_WORK_HOME) \
-	NUM_CORES=4 \
+	NUM_CORES=$(FRONTEND_ECO_CORES) \
 	DONT_USE_CELLS='$(FRONTEND_ECO_DONT_USE_CELLS)' \
 	FLOW_VARIANT=$(FRONTEND_ECO_VARIANT)
 

@@ -273,7 +273,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) ne ""} {
 set_thread_count $::env(NUM_CORES)
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_functional_route_drc.rpt \
-         -output_maze $::env(RESULTS_DIR)/eco_functional_maze.log -verbose 1} message]} {
+         -output_maze $::env(RESULTS_DIR)/eco_functional_maze.log -drc_report_iter_step 1 -verbose 1} message]} {
     break
   }
   # The error carries only its code; the pin stands in the run's log.

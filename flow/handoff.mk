@@ -3,14 +3,16 @@ HANDOFF_ROOT := $(abspath $(dir $(handoff_makefile))/..)
 FLOW_HOME ?= /opt/orfs/flow
 
 # DATABASES
-# The final top is the functional ECO's variant. Any database can be named on the command line instead.
+# The final top and front end are their functional ECOs' variants. Any database can be named on the command
+# line instead.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_VARIANT ?= eco_functional
 HANDOFF_PARTITION_VARIANT ?= eco
+HANDOFF_FRONTEND_VARIANT ?= eco_functional
 HANDOFF_TOP_ODB ?= $(HANDOFF_ROOT)/build/oga_top/results/asap7/oga_top/$(HANDOFF_TOP_VARIANT)/6_final.odb
 HANDOFF_TOP_GDS ?= $(dir $(HANDOFF_TOP_ODB))6_final.gds
 HANDOFF_TILE_ODB ?= $(HANDOFF_ROOT)/build/oga_tile/results/asap7/oga_tile/$(HANDOFF_PARTITION_VARIANT)/6_final.odb
-HANDOFF_FRONTEND_ODB ?= $(HANDOFF_ROOT)/build/oga_frontend/results/asap7/oga_frontend/$(HANDOFF_PARTITION_VARIANT)/6_final.odb
+HANDOFF_FRONTEND_ODB ?= $(HANDOFF_ROOT)/build/oga_frontend/results/asap7/oga_frontend/$(HANDOFF_FRONTEND_VARIANT)/6_final.odb
 
 # View sessions run side by side on one thread each, so HANDOFF_JOBS is the number of threads they use.
 HANDOFF_JOBS ?= 4

@@ -127,8 +127,8 @@ files = ["build/eco_frontend/rtl/oga_activity_timer.sv", "build/eco_frontend/rtl
   "build/eco_frontend/rtl/oga_tile_kernel.sv", "build/eco_frontend/rtl/oga_tile_lane.sv",
   "build/eco_frontend/rtl/oga_tile_slice.sv", "build/eco_frontend/rtl/oga_top.sv", "tb/oga_model_pkg.sv",
   "tb/oga_tb_if.sv", "tb/oga_tb_env_pkg.sv", "tb/oga_tb.sv", "tb/oga_macro_probe.sv"]
-plusargs = ["+test=edges +macro_accesses", "+test=frames +macro_accesses",
-  "+test=random +seed=3 +macro_accesses +verilator+rand+reset+2 +verilator+seed+37"]
+plusargs = ["+test=edges +macro_accesses +eco_velocity_busy", "+test=frames +macro_accesses +eco_velocity_busy",
+  "+test=random +seed=3 +macro_accesses +verilator+rand+reset+2 +verilator+seed+37 +eco_velocity_busy"]
 
 # ECO BENCH
 # The first STATUS read after a commit must show velocity_busy, which the frozen front end never does. The bench

@@ -55,17 +55,19 @@ lef = "views/oga_pll.lef"
 lib = { slow = "views/oga_pll_ss.lib", typical = "views/oga_pll_tt.lib", fast = "views/oga_pll_ff.lib" }
 model = ["models/oga_pll.sv"]
 
+# The partitions' views from make top-abstracts-functional: the tile after its ECO, the front end after its
+# functional ECO.
 [[macro]]
 name = "oga_tile"
-lef = "build/oga_top/abstract/oga_tile.lef"
+lef = "build/oga_top/abstract_functional/oga_tile.lef"
 gds = "build/oga_tile/results/asap7/oga_tile/eco/6_final.gds"
-lib = { slow = "build/oga_top/abstract/oga_tile_ss.lib", typical = "build/oga_top/abstract/oga_tile_tt.lib", fast = "build/oga_top/abstract/oga_tile_ff.lib" }
+lib = { slow = "build/oga_top/abstract_functional/oga_tile_ss.lib", typical = "build/oga_top/abstract_functional/oga_tile_tt.lib", fast = "build/oga_top/abstract_functional/oga_tile_ff.lib" }
 
 [[macro]]
 name = "oga_frontend"
-lef = "build/oga_top/abstract/oga_frontend.lef"
-gds = "build/oga_frontend/results/asap7/oga_frontend/eco/6_final.gds"
-lib = { slow = "build/oga_top/abstract/oga_frontend_ss.lib", typical = "build/oga_top/abstract/oga_frontend_tt.lib", fast = "build/oga_top/abstract/oga_frontend_ff.lib" }
+lef = "build/oga_top/abstract_functional/oga_frontend.lef"
+gds = "build/oga_frontend/results/asap7/oga_frontend/eco_functional/6_final.gds"
+lib = { slow = "build/oga_top/abstract_functional/oga_frontend_ss.lib", typical = "build/oga_top/abstract_functional/oga_frontend_tt.lib", fast = "build/oga_top/abstract_functional/oga_frontend_ff.lib" }
 
 # PORT BUDGETS
 # Scan ports carry data only in the test modes, where the tester takes half of the 10 ns test period. The

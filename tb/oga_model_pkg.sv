@@ -33,6 +33,7 @@ package oga_model_pkg;
   localparam int          BINS      = 256;
   localparam int          NO_HIT    = 256;
   localparam int          BEATS     = 1024;
+  localparam int          VELOCITY_CYCLES = 36;
 
   // ARITHMETIC
   function automatic int sat16(longint value);
@@ -234,6 +235,18 @@ package oga_model_pkg;
     int pending_vx;
     int pending_vy;
 
+    // Velocity computation after a commit's write, in the ECO'd front end only
+    bit eco_velocity_busy;
+    bit computing;                 // commit pending may still be unset
+    real velocity_end_early_ns;    // window of the edge that sets commit pending
+    real velocity_end_late_ns;
+
+    // Timing that the bench supplies
+    real core_period_ns;
+    real access_early_ns;          // window of the core edge that takes the next configuration access
+    real access_late_ns;
+    bit clear_may_run;             // a clear may still hold words in the queue
+
     int hit_shift;
     int miss_decrement;
     int logodds_min;
@@ -251,6 +264,8 @@ package oga_model_pkg;
     bit closing;
     bit clear_deferred;
     logic [63:0] held [$];
+    real held_gate_early_ns [$];   // when each held word can enter the gate
+    real held_gate_late_ns [$];
 
     logic [255:0] expected_beats [$];
     int frame_events;
@@ -264,6 +279,10 @@ package oga_model_pkg;
     function new();
       staged = new();
       active = new();
+      eco_velocity_busy = 0;
+      core_period_ns = 10.0 / 11.0;
+      access_early_ns = 0.0;
+      access_late_ns = 0.0;
       passed_count = 0;
       frame_events = 0;
       malformed_events = 0;
@@ -313,6 +332,10 @@ package oga_model_pkg;
       staged.reset_ego();
       active.reset_ego();
       commit_pending = 0;
+      computing = 0;
+      velocity_end_early_ns = 0.0;
+      velocity_end_late_ns = 0.0;
+      clear_may_run = 0;
       pending_vx = 0;
       pending_vy = 0;
       hit_shift = 0;
@@ -328,6 +351,8 @@ package oga_model_pkg;
       closing = 0;
       clear_deferred = 0;
       held.delete();
+      held_gate_early_ns.delete();
+      held_gate_late_ns.delete();
       expected_beats.delete();
       grid_known = 0;
       for (int b = 0; b < BEAMS; b++) begin
@@ -348,6 +373,7 @@ package oga_model_pkg;
     endfunction
 
     function void request_clear();
+      clear_may_run = 1;
       if (closing) begin
         clear_deferred = 1;
       end else begin
@@ -358,14 +384,78 @@ package oga_model_pkg;
     function bit request_commit();
       int vx;
       int vy;
-      if (commit_pending) begin
+      if (commit_pending || computing) begin
         return 1;
       end
       sensor_velocity(staged.speed, staged.yaw_rate, staged.mount_x, staged.mount_y, vx, vy);
       pending_vx = vx;
       pending_vy = vy;
-      commit_pending = 1;
+      if (eco_velocity_busy) begin
+        computing = 1;
+        velocity_end_early_ns = access_early_ns + VELOCITY_CYCLES * core_period_ns;
+        velocity_end_late_ns = access_late_ns + VELOCITY_CYCLES * core_period_ns;
+      end else begin
+        commit_pending = 1;
+      end
       return 0;
+    endfunction
+
+    // VELOCITY COMPUTATION
+    // Times are compared with half a core period of slack, since the edges that they bound lie on one grid.
+    function void settle(real edge_ns);
+      if (computing && velocity_end_late_ns < edge_ns - core_period_ns / 2.0) begin
+        computing = 0;
+        commit_pending = 1;
+      end
+    endfunction
+
+    // A read taken at an edge sees the state before it
+    function logic [31:0] status_read(output logic [31:0] alternative);
+      logic [31:0] value;
+      settle(access_early_ns);
+      value = '0;
+      value[0] = commit_pending;
+      value[2] = computing;
+      value[6] = 1'b1;
+      alternative = value;
+      if (computing && access_late_ns >= velocity_end_early_ns + core_period_ns / 2.0) begin
+        alternative[0] = 1'b1;
+        alternative[2] = 1'b0;
+      end
+      return value;
+    endfunction
+
+    function void status_seen(logic [31:0] value);
+      if (!computing) begin
+        return;
+      end
+      if (value[0]) begin
+        computing = 0;
+        commit_pending = 1;
+      end else if (access_early_ns > velocity_end_early_ns) begin
+        velocity_end_early_ns = access_early_ns;
+      end
+    endfunction
+
+    // The bench polled STATUS until it showed no clear, no computation and an empty queue
+    function void idle_seen();
+      clear_may_run = 0;
+      if (computing) begin
+        computing = 0;
+        commit_pending = 1;
+      end
+    endfunction
+
+    // The set is applied when commit pending was set before the edge at which the frame's first word enters the
+    // gate. A first word that can meet the end of the computation is reported, because either set may take it.
+    function void open_frame(real gate_early_ns, real gate_late_ns);
+      settle(gate_early_ns);
+      if (computing && velocity_end_early_ns < gate_late_ns - core_period_ns / 2.0) begin
+        error_text = $sformatf("model: frame %0d opens within the end of a commit's computation", frame_count);
+      end
+      if (commit_pending) begin
+        apply_pending();
+      end
     endfunction
 
     function void apply_pending();
@@ -377,29 +467,44 @@ package oga_model_pkg;
     endfunction
 
     // WORD PROCESSING
-    function void accept(logic [63:0] word);
+    // A word taken at taken_ns enters the gate one edge later, unless it waits behind a frame or a clear.
+    function void accept(logic [63:0] word, real taken_ns);
       held.push_back(word);
-      drain_held();
+      held_gate_early_ns.push_back(taken_ns + core_period_ns);
+      if (closing || clear_may_run) begin
+        held_gate_late_ns.push_back(1.0e30);
+      end else begin
+        held_gate_late_ns.push_back(taken_ns + core_period_ns);
+      end
+      drain_held(0.0);
     endfunction
 
-    // The frame-done event is raised once the block has finished the frame
-    function void frame_complete();
+    // The frame-done event is raised once the block has finished the frame. The frame had not finished before
+    // done_ns, which is 0 when the bench knows no such time.
+    function void frame_complete(real done_ns);
       closing = 0;
       frame_events++;
       if (clear_deferred) begin
         clear_deferred = 0;
         clear_grid();
       end
-      drain_held();
+      drain_held(done_ns);
     endfunction
 
-    function void drain_held();
+    function void drain_held(real done_ns);
+      real gate_early_ns;
+      real gate_late_ns;
       while (!closing && held.size() > 0) begin
-        process_word(held.pop_front());
+        gate_early_ns = held_gate_early_ns.pop_front();
+        gate_late_ns = held_gate_late_ns.pop_front();
+        if (done_ns > gate_early_ns) begin
+          gate_early_ns = done_ns;
+        end
+        process_word(held.pop_front(), gate_early_ns, gate_late_ns);
       end
     endfunction
 
-    function void process_word(logic [63:0] word);
+    function void process_word(logic [63:0] word, real gate_early_ns, real gate_late_ns);
       int range_bin;
       int beam;
       int velocity;
@@ -417,9 +522,7 @@ package oga_model_pkg;
 
       if (first_word) begin
         first_word = 0;
-        if (commit_pending) begin
-          apply_pending();
-        end
+        open_frame(gate_early_ns, gate_late_ns);
       end
 
       if (no_detection && !frame_end) begin
@@ -531,7 +634,7 @@ package oga_model_pkg;
         end
         return 0;
       end
-      if (staged_address(address) && commit_pending) begin
+      if (staged_address(address) && (commit_pending || computing)) begin
         return 1;
       end
       case (address)
@@ -588,13 +691,14 @@ package oga_model_pkg;
       return 0;
     endfunction
 
-    // Reads that depend on the phase are valid only while the engine is idle
+    // Reads that depend on the phase are valid only while the engine is idle. STATUS is given as it reads once a
+    // commit's computation has ended.
     function logic [31:0] config_read(logic [11:0] address);
       logic [31:0] value;
       value = '0;
       case (address)
         ADDR_STATUS: begin
-          value[0] = commit_pending;
+          value[0] = commit_pending || computing;
           value[6] = 1'b1;
         end
         ADDR_ENGINE: value[0] = readout_enable;

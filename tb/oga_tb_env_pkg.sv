@@ -48,6 +48,8 @@ package oga_tb_env_pkg;
     oga_model model;
     int       error_count;
     bit       check_accesses;
+    bit       eco_velocity_busy;   // the commit's write completes before its velocity is computed
+    int       busy_reads;          // STATUS reads that had to show velocity busy
 
     // RANDOM NUMBERS
     int unsigned random_state;
@@ -100,6 +102,7 @@ package oga_tb_env_pkg;
     logic [31:0] sampled_apb_prdata;
     logic        sampled_apb_pslverr;
     logic        sampled_irq;
+    real         pclk_fall_ns;
     longint      west_edges;
     real         west_edge_ns;
 
@@ -110,6 +113,7 @@ package oga_tb_env_pkg;
       sampled_apb_prdata = apb_prdata;
       sampled_apb_pslverr = apb_pslverr;
       sampled_irq = irq;
+      pclk_fall_ns = $realtime;
       if (judge_outputs && (core_reset_expected || pll_stopped_expected || !bus.rst_n)) begin
         if (detection_ready === 1'b1) begin
           report_error("detection_ready high while the core is in reset");
@@ -204,7 +208,7 @@ package oga_tb_env_pkg;
           end
         end
       end
-      model.accept(word);
+      model.accept(word, $realtime + model.core_period_ns / 2.0);
       check_model();
     endfunction
 
@@ -299,7 +303,7 @@ package oga_tb_env_pkg;
       if (beat_in_frame == BEATS - 1) begin
         beat_in_frame = 0;
         frames_read++;
-        model.frame_complete();
+        model.frame_complete($realtime);
         check_model();
       end else begin
         beat_in_frame++;
@@ -309,6 +313,7 @@ package oga_tb_env_pkg;
     // APB MASTER
     // Every task starts and ends one nanosecond after a rising edge of pclk.
     bit apb_aborted;
+    real apb_done_ns;   // when the bench saw pready
 
     function void initialize_3();
       bus.apb_psel = 1'b0;
@@ -317,6 +322,7 @@ package oga_tb_env_pkg;
       bus.apb_paddr = '0;
       bus.apb_pwdata = '0;
       apb_aborted = 1'b0;
+      apb_done_ns = 0.0;
     endfunction
 
     task pclk_align();
@@ -355,6 +361,7 @@ package oga_tb_env_pkg;
         if (sampled_apb_pready === 1'b1) begin
           rdata = sampled_apb_prdata;
           error = sampled_apb_pslverr;
+          apb_done_ns = $realtime;
           break;
         end
         wait_states++;
@@ -396,14 +403,74 @@ package oga_tb_env_pkg;
     endtask
 
     // CORE REGISTERS
+    // The core takes an access four to six of its periods after the pclk edge that starts the transfer, the spread
+    // being the request synchronizer's. Tasks are called just after a pclk edge, so the transfer starts at the next.
+    function void expect_core_access();
+      real start_ns;
+      start_ns = pclk_fall_ns + PCLK_HALF_NS;
+      while (start_ns < $realtime + 0.1) begin
+        start_ns += 2.0 * PCLK_HALF_NS;
+      end
+      model.access_early_ns = start_ns + 4.0 * model.core_period_ns;
+      model.access_late_ns = start_ns + 6.0 * model.core_period_ns;
+    endfunction
+
     task core_write(logic [11:0] address, logic [31:0] data);
       bit expect_error;
+      expect_core_access();
       expect_error = model.config_write(address, data);
       apb_write(address, data, expect_error);
     endtask
 
     task core_check(logic [11:0] address);
-      apb_check(address, model.config_read(address), 1'b0);
+      logic [31:0] data;
+      if (address == ADDR_STATUS) begin
+        check_status(data);
+      end else begin
+        apb_check(address, model.config_read(address), 1'b0);
+      end
+    endtask
+
+    // Either value is accepted only while the read may fall on both sides of the end of a commit's computation
+    task check_status(output logic [31:0] data);
+      logic [31:0] expected;
+      logic [31:0] alternative;
+      bit error;
+      expect_core_access();
+      expected = model.status_read(alternative);
+      apb_read(ADDR_STATUS, data, error);
+      if (apb_aborted) begin
+        return;
+      end
+      if (error !== 1'b0 || (data !== expected && data !== alternative)) begin
+        if (alternative === expected) begin
+          report_error($sformatf("APB read 0x%03h: 0x%08h pslverr %b, expected 0x%08h pslverr 0", ADDR_STATUS, data,
+                                 error, expected));
+        end else begin
+          report_error($sformatf("APB read 0x%03h: 0x%08h pslverr %b, expected 0x%08h or 0x%08h pslverr 0", ADDR_STATUS,
+                                 data, error, expected, alternative));
+        end
+      end else begin
+        model.status_seen(data);
+      end
+      if (expected[2] && alternative[2]) begin
+        busy_reads++;
+      end
+    endtask
+
+    // A frame that must use the committed set waits for the computation of the ECO'd front end to end
+    task wait_velocity();
+      logic [31:0] data;
+      if (!eco_velocity_busy) begin
+        return;
+      end
+      for (int tries = 0; tries < 20; tries++) begin
+        check_status(data);
+        if (data[2] === 1'b0) begin
+          return;
+        end
+      end
+      report_error("STATUS shows velocity busy 20 reads after a commit");
     endtask
 
     task poll(logic [11:0] address, logic [31:0] mask, logic [31:0] value, int limit, string what);
@@ -559,6 +626,7 @@ package oga_tb_env_pkg;
     endtask
 
     task start_pll(int divider);
+      model.core_period_ns = ref_period_ns / real'(divider);
       pll_control_write({18'h0, divider[5:0], 8'h03});
       pll_control_write({18'h0, divider[5:0], 8'h02});
       hold_reset_expectation_while_locking();
@@ -631,8 +699,14 @@ package oga_tb_env_pkg;
       end
     endtask
 
+    // The ECO'd front end answers a commit at once, so its write completes while the velocity is computed
     task commit();
+      bit locked;
+      locked = model.computing || model.commit_pending;
       core_write(ADDR_CONTROL, 32'h2);
+      if (eco_velocity_busy && !locked && !apb_aborted && apb_done_ns >= model.velocity_end_early_ns) begin
+        report_error($sformatf("commit write completed at %0.1f ns, after its computation ended", apb_done_ns));
+      end
     endtask
 
     task clear_grid();
@@ -663,7 +737,7 @@ package oga_tb_env_pkg;
         apb_read(ADDR_FRAME_COUNT, data, error);
         if (!error && data == model.frame_count) begin
           if (model.closing && model.expected_beats.size() == 0) begin
-            model.frame_complete();
+            model.frame_complete(0.0);
             check_model();
             continue;
           end
@@ -678,6 +752,7 @@ package oga_tb_env_pkg;
         end
       end
       poll(ADDR_STATUS, 32'h7F, model.config_read(ADDR_STATUS), 100, "engine idle");
+      model.idle_seen();
     endtask
 
     task check_counters();
@@ -694,6 +769,7 @@ package oga_tb_env_pkg;
     // DETECTION BUILDERS
     // A pending set governs the next word when that word opens a frame
     function oga_sensor_set upcoming_set(output int vx, output int vy);
+      model.settle($realtime);
       if (model.commit_pending && model.first_word) begin
         vx = model.pending_vx;
         vy = model.pending_vy;
@@ -951,6 +1027,7 @@ package oga_tb_env_pkg;
       write_weights(10, {4'd1, 4'd5, 4'd10, 4'd5, 4'd1}, {4'd2, 4'd5, 4'd8, 4'd5, 4'd2});
       write_weights(9, {4'd2, 4'd4, 4'd8, 4'd4, 4'd2}, {4'd1, 4'd3, 4'd7, 4'd3, 4'd1});
       commit();
+      wait_velocity();
 
       // Window edges on beams 64 and 27
       // Beam 27 keeps its sine of -1019, whose bit 3 is clear.
@@ -1141,6 +1218,13 @@ package oga_tb_env_pkg;
       run_frame_and_wait();
       check_counters();
 
+      // The ECO'd front end was still computing when that frame opened, so the set waits for an empty frame
+      if (eco_velocity_busy) begin
+        send_queue.push_back(empty_frame_end());
+        run_frame_and_wait();
+        check_counters();
+      end
+
       // A set committed during a readout while words of the next frame wait in the queue
       readout_hold = 1'b1;
       queue_random_frame(20, 70);
@@ -1192,6 +1276,34 @@ package oga_tb_env_pkg;
       queue_random_frame(20, 70);
       run_frame_and_wait();
       check_counters();
+
+      // Writes refused while a commit is computed or pending
+      // The access right after a commit falls inside the ECO'd front end's computation, and every later one finds
+      // the commit pending.
+      write_ego(120, 900, -150, 300, -200);
+      commit();
+      core_write(ADDR_EGO_SPEED, 32'h0000_0777);
+      write_direction(5, 1200, -900);
+      write_weights(3, {5{4'd9}}, {5{4'd9}});
+      core_check(ADDR_STATUS);
+      core_check(ADDR_EGO_SPEED);
+      send_queue.push_back(empty_frame_end());
+      run_frame_and_wait();
+      check_counters();
+
+      commit();
+      commit();
+      core_check(ADDR_STATUS);
+
+      // Beam 5 with weight entry 3 shows a refused table write that took effect
+      send_queue.push_back(detection(10, 5, 1'b1, 100, 1'b0));
+      send_queue.push_back(detection(12, 5, 1'b1, 100, 1'b0));
+      queue_random_frame(20, 70);
+      run_frame_and_wait();
+      check_counters();
+      if (eco_velocity_busy && busy_reads == 0) begin
+        report_error("no STATUS read fell surely inside a commit's computation");
+      end
     endtask
 
     task measure_core_period(real expected_ns);
@@ -1605,6 +1717,7 @@ package oga_tb_env_pkg;
     function new(virtual oga_tb_if bus);
       this.bus = bus;
       error_count = 0;
+      busy_reads = 0;
       judge_outputs = 1'b0;
       reset_applied = 1'b0;
       core_reset_expected = 1'b0;
@@ -1621,6 +1734,7 @@ package oga_tb_env_pkg;
       sampled_apb_prdata = '0;
       sampled_apb_pslverr = 1'b0;
       sampled_irq = 1'b0;
+      pclk_fall_ns = 0.0;
       model = new();
       bus.rst_n = 1'b1;
       bus.presetn = 1'b1;
@@ -1642,6 +1756,9 @@ package oga_tb_env_pkg;
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
       check_accesses = $test$plusargs("macro_accesses");
+      eco_velocity_busy = $test$plusargs("eco_velocity_busy");
+      model.eco_velocity_busy = eco_velocity_busy;
+      model.core_period_ns = ref_period_ns / 11.0;
       random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
       if (random_state == 0) begin
         random_state = 1;

@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff-all
 mkdir -p "$out"
-rm -f "$out"/*.routed "$out"/*.repaired
+rm -f "$out"/*.routed "$out"/*.repaired "$out"/*.functional
 
 # A run takes longer than a working session. With --resume, a step that passed in an earlier run in this build
 # folder is kept, so use it only where no committed file has changed since that run began.
@@ -52,6 +52,17 @@ partition() {
 partition tile 4 &
 partition frontend 8 &
 
+# FRONT END'S FUNCTIONAL ECO
+# On the front end's ECO database, beside the top. The top's functional sign-off takes its views and GDS.
+frontend_functional() {
+  run frontend-eco-synth make frontend-eco-synth
+  await frontend.repaired
+  passed frontend-eco && run frontend-eco-functional make frontend-eco-functional
+  touch "$out/frontend.functional"
+  passed frontend-eco-functional && run frontend-eco-signoff signoff run signoff/oga_frontend_eco.toml -j 8
+}
+frontend_functional &
+
 # TOP
 # The top is placed, given its tree and routed against views of the partitions' routed databases while their ECO
 # runs, which saves about an hour. Its own ECO and every sign-off use the views of the ECO databases.
@@ -74,6 +85,8 @@ run top-signoff signoff run signoff/oga_top.toml -j 8 &
 # Made beside the top's sign-off, from the same ECO database. Its synthesis reads the partitions' ECO views.
 run eco-synth make eco-synth
 run top-eco-functional make top-eco-functional
+await frontend.functional
+run top-abstracts-functional make top-abstracts-functional
 run top-eco-signoff signoff run signoff/oga_top_eco.toml -j 8
 run eco-bench tests/eco/run.sh build/eco/rtl
 wait
@@ -90,7 +103,8 @@ run latency tests/latency/run.sh
 failed=""
 for step in tile-layout tile-eco tile-signoff frontend-layout frontend-eco frontend-signoff \
     top-base-abstracts top-route top-abstracts top-layout top-eco top-signoff \
-    eco-synth top-eco-functional top-eco-signoff eco-bench scan xprop pll flat-sta targets power latency; do
+    frontend-eco-synth frontend-eco-functional frontend-eco-signoff \
+    eco-synth top-eco-functional top-abstracts-functional top-eco-signoff eco-bench scan xprop pll flat-sta targets power latency; do
   status=$(cat "$out/$step.status" 2>/dev/null || echo "not run")
   if [ "$status" = 0 ]; then
     echo "PASS $step"
