@@ -56,16 +56,16 @@ oga_top_eco,bench_idle_end_ns,16111.2
 oga_top_eco,bench_idle_start_ns,11588.5
 oga_top_eco,bench_workload_end_ns,11572.7
 oga_top_eco,bench_workload_start_ns,7050
-oga_top_eco,cell_area_um2,2228.01
+oga_top_eco,cell_area_um2,2287.53
 oga_top_eco,core_area_um2,86444.2
 oga_top_eco,die_area_um2,87797.3
 oga_top_eco,excepted_endpoints,1458
 oga_top_eco,exceptions,17
-oga_top_eco,hold_slack_ns,-0.003133
+oga_top_eco,hold_slack_ns,0.008517
 oga_top_eco,max_delays_ns,15.909
 oga_top_eco,period_ns,10
-oga_top_eco,power_mw,91.0296
-oga_top_eco,setup_slack_ns,-0.002199
+oga_top_eco,power_mw,91.0404
+oga_top_eco,setup_slack_ns,0.008252
 oga_top_eco,synth_cells,7233
 oga_top_eco,timed_endpoints,23228
-oga_top_eco,wire_length_um,152709
+oga_top_eco,wire_length_um,156012
