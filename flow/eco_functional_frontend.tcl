@@ -251,15 +251,18 @@ foreach gate $gates {
 }
 
 # WIRES
-# Only the nets whose pins changed lose their wires. The guides of the other nets stay.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_functional.rpt
-foreach net $changed {
+# With the wires of unchanged nets kept, the router stopped twice in its third iteration with DRT-1231 on a scan
+# enable pin 8 um from either gate, each time after an hour. So every signal wire goes, as in the timing ECO, and
+# the front end is routed again from the new guides.
+utl::info FLW 974 "Nets whose pins changed: [join [lmap net $changed {$net getName}] {, }]."
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 974 "Rerouting [join [lmap net $changed {$net getName}] {, }]."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_functional.rpt
 
 # A dry run stops here with the legalised database, whose netlist is already the ECO's.
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) ne ""} {
