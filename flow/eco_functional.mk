@@ -60,4 +60,14 @@ top-eco-functional:
 	mkdir -p $(ECO_WORK_HOME)/results/asap7/oga_top/$(ECO_VARIANT)
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_functional \
 	  ECO_SOURCE=$(ECO_WORK_HOME)/results/asap7/oga_top/$(ECO_SOURCE_VARIANT)/6_final.odb
-	$(ECO_TOP_ORFS) do-6_report do-gds
+	$(ECO_TOP_ORFS) do-6_report
+
+# The functional top's GDS holds the front end's functional ECO, so it is merged once that exists. Merged with the
+# timing ECO's front end, LVS found the front end not drawn as its views.
+ECO_PARTITION_GDS = $(ECO_ROOT)/build/oga_tile/results/asap7/oga_tile/eco/6_final.gds \
+	$(ECO_ROOT)/build/oga_frontend/results/asap7/oga_frontend/eco_functional/6_final.gds
+
+.PHONY: top-eco-functional-gds
+top-eco-functional-gds:
+	for gds in $(ECO_PARTITION_GDS); do [ -s $$gds ] || { echo "missing $$gds"; exit 1; }; done
+	$(ECO_TOP_ORFS) ADDITIONAL_GDS='$(ECO_PARTITION_GDS)' do-gds

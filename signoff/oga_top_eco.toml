@@ -162,5 +162,5 @@ reason = "the PLL's views check its control pins against ref_clk, but software w
 [[extra_bench]]
 top = "oga_tb"
 files = ["tb/oga_model_pkg.sv", "tb/oga_tb_if.sv", "tb/oga_tb_env_pkg.sv", "tb/oga_tb.sv", "tb/oga_macro_probe.sv"]
-plusargs = ["+test=edges +macro_accesses", "+test=frames +macro_accesses",
-  "+test=random +seed=3 +macro_accesses +verilator+rand+reset+2 +verilator+seed+37"]
+plusargs = ["+test=edges +macro_accesses +eco_velocity_busy", "+test=frames +macro_accesses +eco_velocity_busy",
+  "+test=random +seed=3 +macro_accesses +verilator+rand+reset+2 +verilator+seed+37 +eco_velocity_busy"]

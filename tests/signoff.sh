@@ -86,6 +86,8 @@ run top-signoff signoff run signoff/oga_top.toml -j 8 &
 run eco-synth make eco-synth
 run top-eco-functional make top-eco-functional
 await frontend.functional
+passed top-eco-functional && passed frontend-eco-functional &&
+  run top-eco-functional-gds make top-eco-functional-gds
 run top-abstracts-functional make top-abstracts-functional
 run top-eco-signoff signoff run signoff/oga_top_eco.toml -j 8
 run eco-bench tests/eco/run.sh build/eco/rtl
@@ -104,7 +106,7 @@ failed=""
 for step in tile-layout tile-eco tile-signoff frontend-layout frontend-eco frontend-signoff \
     top-base-abstracts top-route top-abstracts top-layout top-eco top-signoff \
     frontend-eco-synth frontend-eco-functional frontend-eco-signoff \
-    eco-synth top-eco-functional top-abstracts-functional top-eco-signoff eco-bench scan xprop pll flat-sta targets power latency; do
+    eco-synth top-eco-functional top-eco-functional-gds top-abstracts-functional top-eco-signoff eco-bench scan xprop pll flat-sta targets power latency; do
   status=$(cat "$out/$step.status" 2>/dev/null || echo "not run")
   if [ "$status" = 0 ]; then
     echo "PASS $step"
