@@ -16,6 +16,23 @@ oga_frontend,setup_slack_ns,0.018002
 oga_frontend,synth_cells,46749
 oga_frontend,timed_endpoints,67533
 oga_frontend,wire_length_um,226752
+oga_frontend_eco,bench_cycles_per_detection,1.975
+oga_frontend_eco,bench_idle_end_ns,16065.8
+oga_frontend_eco,bench_idle_start_ns,11543.5
+oga_frontend_eco,bench_workload_end_ns,11532.5
+oga_frontend_eco,bench_workload_start_ns,7010.2
+oga_frontend_eco,cell_area_um2,7712.21
+oga_frontend_eco,core_area_um2,11453.1
+oga_frontend_eco,die_area_um2,11929.8
+oga_frontend_eco,excepted_endpoints,0
+oga_frontend_eco,exceptions,3
+oga_frontend_eco,hold_slack_ns,0.005728
+oga_frontend_eco,period_ns,0.909
+oga_frontend_eco,power_mw,1.02875
+oga_frontend_eco,setup_slack_ns,0.020747
+oga_frontend_eco,synth_cells,46724
+oga_frontend_eco,timed_endpoints,67533
+oga_frontend_eco,wire_length_um,226806
 oga_tile,bench_cycles_per_detection,1.975
 oga_tile,bench_idle_end_ns,16095.8
 oga_tile,bench_idle_start_ns,11573.5

@@ -67,6 +67,7 @@ lib = { slow = "build/oga_top/abstract_functional/oga_tile_ss.lib", typical = "b
 name = "oga_frontend"
 lef = "build/oga_top/abstract_functional/oga_frontend.lef"
 gds = "build/oga_frontend/results/asap7/oga_frontend/eco_functional/6_final.gds"
+report = "build/signoff/oga_frontend_eco/report.json"
 lib = { slow = "build/oga_top/abstract_functional/oga_frontend_ss.lib", typical = "build/oga_top/abstract_functional/oga_frontend_tt.lib", fast = "build/oga_top/abstract_functional/oga_frontend_ff.lib" }
 
 # PORT BUDGETS
