@@ -33,8 +33,8 @@ reports        flat timing of every mode at SS and FF (``flat_timing``), idle an
 =============  =====================================================================================================
 
 The database of each level can be named on the command line (``HANDOFF_TOP_ODB``, ``HANDOFF_TILE_ODB``,
-``HANDOFF_FRONTEND_ODB``). By default the top comes from the ``eco_functional`` variant (``HANDOFF_TOP_VARIANT``)
-and the partitions from ``eco``. A missing input stops the target.
+``HANDOFF_FRONTEND_ODB``). By default the top and the front end come from their ``eco_functional`` variants
+(``HANDOFF_TOP_VARIANT``, ``HANDOFF_FRONTEND_VARIANT``) and the tile from ``eco``. A missing input stops the target.
 
 Pins
 ----
@@ -373,10 +373,14 @@ Open items
 
 These items are open.
 
-* The top and its functional ECO have not been signed off on ``top-eco-14``, the first top whose flat timing
-  meets every mode (View and flat timing). The last complete top sign-off, on ``top-eco-13``, missed at
-  ``detection_valid`` by 2.1 ps in setup at SS and 3.3 ps in hold at FF in the test modes.
-* The hand-off views in these notes come from ``top-eco-13`` and its functional ECO.
-* ``STATUS.velocity_busy`` always reads 0.
+* The top (``top-eco-16``) and its ``readout_last`` ECO (``top-eco-functional-16``) are signed off, the ECO with
+  the front end's timing-ECO views inside. The front end's functional ECO is signed off on its own. The top's
+  functional sign-off with it inside has passed every check but DRC, which has not run on that GDS.
+* The hand-off views and the tables of these notes come from ``top-eco-13`` and ``top-eco-14``. ``make handoff``
+  has not yet been run on ``top-eco-16`` and the functional ECOs.
+* ``STATUS.velocity_busy`` always reads 0 in the frozen RTL. The front end's functional ECO makes it show
+  the velocity computation (Dolerite-OGA interface, section Commit and apply), and its views and GDS are those of
+  that ECO. Software written for the frozen behaviour, which waited for the commit's write to complete, must poll
+  ``STATUS`` until bit 2 reads 0 before it sends a frame that needs the new set.
 * The PLL's timing figures, lock time and jitter are the project's estimates until the PLL's own views replace
   them.

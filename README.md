@@ -29,20 +29,36 @@ clean-checkout run and Third pass of the clean-checkout run). In it:
   the scan shift simulation, the four-state reset simulation, the PLL view check, the latency test and the
   idle-power check pass. The targets check failed once in the run, because it read the top's sign-off report while
   the `--record` run was writing it, and passed when run again after that run.
-- The functional ECO of `readout_last` was made on `top-eco-16` (`top-eco-functional-16`). Its whole sign-off run
-  was stopped to leave the machine to the top's. A run without DRC, LVS and mutants ends SIGNOFF PARTIAL with all
-  27 checks that it ran passed, among them the frozen layout, equivalence against the patched RTL, slack and the
-  ECO bench. DRC, LVS, mutants, the planted fault and the record have not run on this database.
+- The functional ECO of `readout_last` was made on `top-eco-16` (`top-eco-functional-16`). Its whole sign-off,
+  run again with `--record` after the clean-checkout run at commit 8db42d5, ends SIGNOFF PASS with 31 checks
+  passed, setup +8.3 ps and hold +8.5 ps (Closure of the first full pass, section The functional ECOs on the clean
+  run's databases). It read the front end's timing-ECO views and GDS, since the front end's own functional ECO
+  did not yet exist.
+
+`STATUS.velocity_busy` is settled by the front end's functional ECO (`frontend-eco-functional-2`, on
+`frontend-eco-9`). The patch in `eco/frontend/` answers the commit's write at once and shows the 36-cycle velocity
+computation in `STATUS` bit 2, and the interface (section Commit and apply) states it. The ECO adds an AND2 and a
+NAND2, moves six pins and removes one gate, and routes the front end again. Its sign-off
+(`signoff/oga_frontend_eco.toml`) ends SIGNOFF PASS with 28 checks passed, setup +20.7 ps and hold +5.7 ps,
+equivalence against the patched RTL, the frozen layout, DRC, LVS, the status bench and 29 of 30 mutants among
+them. The top's functional sign-off with this front end inside passes every check but DRC,
+which has not run on its re-merged GDS (setup +8.8 ps, hold +8.5 ps, LVS, equivalence, bench and the planted
+fault among them; `levels` passed in a run of its own once the front end's `[[macro]]` named its ECO's report).
 
 The front end's `detection_valid` had missed hold at the top on this run's databases (-15.7 ps at FF), with
 67.8 ps of setup to spare. The ECO's new hold ladder closed it with two buffers beside the pin (Closure of the
-first full pass, section The valid on the clean run's databases). The block is not released:
-`STATUS.velocity_busy` is not settled, the functional ECO's sign-off has not finished on the run's databases,
-and the tile's control mutant bar is met only with its access bench, which a release run does not count.
+first full pass, section The valid on the clean run's databases). The block is not released: the top's functional
+sign-off with the front end's functional ECO inside has not run DRC, no single `make signoff` has yet run every
+step from an empty build folder at one commit, and the tile's control mutant bar is met only with its access
+bench, which a release run does not count. A new clean-checkout run, with both functional ECOs in
+`make signoff`, began at commit 2729822 in an empty build folder and had just started when this status was
+written.
 
 Figures come from the runs named in `runs/runs.rst`, all of the clean-checkout run: `tile-eco-5` and
 `frontend-eco-9` on the sources of commit 5424a4e, `top-eco-16` and `flat-sta-16` on those of commit 41cf24e,
-and `top-eco-functional-16` on its script as fixed in commit 76a74f8.
+and `top-eco-functional-16` on its script as fixed in commit 76a74f8. The front end's functional ECO
+(`frontend-eco-functional-2`) and the later sign-offs of `top-eco-functional-16` ran on that run's databases at
+commits 64e273c and 555bdfb.
 
 RTL is frozen at every level from commit c13fba9. Later changes to the frozen design go in as an ECO, as the
 requirements' section on sign-off describes.
@@ -79,21 +95,15 @@ first full pass, section Front-end mutants). The four-state reset simulation fin
 The pending list (`signoff/pending`) holds the one sign-off item that is open on the latest databases. The rest
 are open work.
 
-- `STATUS.velocity_busy` can never read 1, since the commit's APB write completes only after the computation.
-  `tests/eco/status.sh` fails on the frozen design and passes with the front-end patch in `eco/frontend/`, and
-  stays in as a listed miss (`tests:eco_status`). The front end's functional ECO is begun but not made
-  (`make frontend-eco-synth frontend-eco-functional`, `signoff/oga_frontend_eco.toml`). It adds an AND2 and a
-  NAND2 for the lock, moves five decode pins and `config_done`'s response, and removes one gate. On the
-  legalised database before routing, sign-off's equivalence check against the patched RTL passes, and the same
-  check on the unchanged database fails. Detailed routing of its eight nets did not converge in two tries on four
-  threads (564 spacing violations on M1 and M2 after the first iteration, 522 after the second). The front end's
-  main bench also fails on the patched RTL, because its reference model and the interface (section Commit and
-  apply) still state that the commit's write completes once the computation has ended, so both must change with
-  the patch.
-- The functional ECO's sign-off (`signoff/oga_top_eco.toml`) has not run to its end on `top-eco-functional-16`.
-  DRC, LVS, mutants, its planted fault and the record are not run there, and its record still holds the figures
-  of `top-eco-13`, so a whole run needs `--record`. Its last complete run, on `top-eco-13`, passed every check
-  but the slack miss that it inherited.
+- The top's functional sign-off with the front end's functional ECO inside has not run DRC. Every other check
+  passes on it (Closure of the first full pass, section The functional ECOs on the clean run's databases), so
+  this top has no whole SIGNOFF PASS yet.
+- The front end's functional ECO changes only the cells that its patch needs, but routes every signal wire of the
+  front end again. Kept, the unchanged wires twice stopped the router with DRT-1231 about an hour in. Its
+  placement, ports and clock tree are held by its `[frozen]` table, and its wires are not.
+- `STATUS.velocity_busy` never reads 1 in the frozen design, which `make` still builds, and the front end's ECO
+  fixes it (`tests:eco_status` on the pending list, `tests/eco/status.sh`). The ECO has no planted fault of its
+  own.
 - The tile's control mutant bar is met only with the access bench. A release run counts the main bench alone,
   which catches 13 of 20 against 14. Three attempts are recorded (Partition routing and ECO): access counts per
   macro, runs from random start states, and 252 more runs of the main bench on the seven survivors.
@@ -107,7 +117,12 @@ are open work.
 - The ECO's port-register step on extracted wires (`ECO_PORT_WINDOW`) has not yet moved a register in any run.
 - Each ECO round routes its whole level again, about two hours a round in the front end, so the partition ECOs
   take most of a `make signoff`.
-- Release 1.0 is not made, since `STATUS.velocity_busy` is open and the functional ECO's sign-off has not finished.
+- The own checks (flat timing, scan, targets, idle power) read the timing-ECO databases. The functional ECOs
+  add three gates and remove one, and their own sign-offs time them, but flat timing and idle power of the functional
+  databases come only from `make handoff`, which has not yet been run on them.
+- Release 1.0 is not made. It waits for one `make signoff` from an empty build folder with both functional ECOs,
+  the top's functional sign-off with the front end's functional ECO inside, and `signoff run --release` at every
+  level.
 
 ## Documents
 
@@ -133,6 +148,8 @@ OpenROAD-flow-scripts.
     make tile-finish        # any ORFS stage of a level: tile-place, frontend-cts, top-finish
     make tile-eco           # the ECO on a routed level, in rounds: tile-eco, frontend-eco, top-eco
     make top-eco-functional # the functional ECO on the routed top, from the patches in eco/
+    make frontend-eco-synth frontend-eco-functional  # the front end's functional ECO, from eco/frontend/
+    make top-abstracts-functional  # partition views for the functional sign-off, with the front end's ECO
     make handoff            # every view that chip integration takes, into build/handoff
     make pll-check          # the PLL views' arcs and their paths on the routed top, with its self-test
     make top-abstracts      # the partitions' LEF and per-corner Liberty views from their ECO databases
@@ -144,5 +161,6 @@ OpenROAD-flow-scripts.
     tests/latency/run.sh    # latency from acceptance to the last kernel row written
 
 Build results go to `build/`, which is not part of the repository. `make signoff` routes the top against the
-partitions' routed views while their ECO runs, and signs off the functional ECO beside the top. In the clean-checkout run of
+partitions' routed views while their ECO runs, makes and signs off the front end's functional ECO beside the top,
+and signs off the top's functional ECO with the front end's inside. In the clean-checkout run of
 this pass, the partitions' layouts alone took three hours.
