@@ -46,10 +46,25 @@ frontend-image:
 # until a round finds nothing to repair or ECO_ROUNDS rounds have run. That last session writes the fill stage of
 # the eco variant, and the flow's own final report and GDS steps finish it. Sign-off and the top read the eco
 # variant.
+#
+# A round takes about two hours in the front end, and a make signoff takes longer than a working session. With
+# ECO_RESUME set (tests/signoff.sh --resume sets it), the rounds whose filled database is newer than the routed
+# database are kept, their lines stay in the rounds record, and the rounds go on from the first one missing.
 ECO_ROUNDS ?= 2
 results = $(CURDIR)/build/$(1)/results/asap7/$(1)/$(2)
 eco_rounds = mkdir -p $(2)/eco && rm -f $(2)/eco/6_1_fill.odb && \
-	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	first=1 && \
+	if [ -n "$(ECO_RESUME)" ]; then \
+	  while [ $$first -le $(ECO_ROUNDS) ] && [ $(2)/eco/eco_round$${first}_fill.odb -nt $(2)/base/6_final.odb ]; do \
+	    first=$$((first + 1)); \
+	  done; \
+	  if [ $$first -gt 1 ]; then \
+	    record=$(subst /results/,/reports/,$(2))/eco/eco_rounds.txt; \
+	    awk -v kept=$$((first - 1)) 'NR == 1 || $$1 < kept' $$record >$$record.kept && mv $$record.kept $$record && \
+	    echo "ECO: rounds 1 to $$((first - 1)) kept from an earlier run in this build folder" || exit 1; \
+	  fi; \
+	fi && \
+	for round in $$(seq $$first $$(($(ECO_ROUNDS) + 1))); do \
 	  if [ $$round = 1 ]; then source=$(2)/base/6_final.odb; else source=$(2)/eco/eco_round$$((round - 1)).odb; fi; \
 	  $(1) SHELL='/bin/bash -o pipefail' FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_$$round ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_SOURCE=$$source || exit 1; \

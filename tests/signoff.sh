@@ -3,13 +3,16 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff-all
 mkdir -p "$out"
-rm -f "$out"/*.routed "$out"/*.repaired "$out"/*.functional
+rm -f "$out"/*.routed "$out"/*.repaired "$out"/*.functional "$out"/*.signed
 
 # A run takes longer than a working session. With --resume, a step that passed in an earlier run in this build
-# folder is kept, so use it only where no committed file has changed since that run began.
+# folder is kept, and so is each finished ECO round (ECO_RESUME in the Makefile), so use it only where no
+# committed file has changed since that run began.
 resume=0
+eco_resume=()
 if [ "${1:-}" = --resume ]; then
   resume=1
+  eco_resume=(ECO_RESUME=1)
 else
   rm -f "$out"/*.status
 fi
@@ -44,9 +47,10 @@ partition() {
   local level=$1 cores=$2
   run "$level-layout" make "$level-finish"
   touch "$out/$level.routed"
-  passed "$level-layout" && run "$level-eco" make "$level-eco"
+  passed "$level-layout" && run "$level-eco" make "$level-eco" "${eco_resume[@]}"
   touch "$out/$level.repaired"
   passed "$level-eco" && run "$level-signoff" signoff run "signoff/oga_$level.toml" -j "$cores"
+  touch "$out/$level.signed"
 }
 
 partition tile 4 &
@@ -78,8 +82,28 @@ await tile.repaired
 await frontend.repaired
 run top-abstracts make top-abstracts
 run top-layout make top-finish "${base_views[@]}"
-run top-eco make top-eco
-run top-signoff signoff run signoff/oga_top.toml -j 8 &
+run top-eco make top-eco "${eco_resume[@]}"
+{
+  run top-signoff signoff run signoff/oga_top.toml -j 8
+  touch "$out/top.signed"
+} &
+
+# OWN CHECKS
+# They read the timing-ECO databases and the sign-off reports of every level, so they run once the three
+# sign-offs have ended, beside the functional ECOs.
+own_checks() {
+  await tile.signed
+  await frontend.signed
+  await top.signed
+  run scan make scan-check
+  run xprop make xprop-check
+  run pll make pll-check
+  run flat-sta make flat-sta
+  run targets make targets
+  run power make power-check
+  run latency tests/latency/run.sh
+}
+own_checks &
 
 # FUNCTIONAL ECO
 # Made beside the top's sign-off, from the same ECO database. Its synthesis reads the partitions' ECO views.
@@ -92,15 +116,6 @@ run top-abstracts-functional make top-abstracts-functional
 run top-eco-signoff signoff run signoff/oga_top_eco.toml -j 8
 run eco-bench tests/eco/run.sh build/eco/rtl
 wait
-
-# OWN CHECKS
-run scan make scan-check
-run xprop make xprop-check
-run pll make pll-check
-run flat-sta make flat-sta
-run targets make targets
-run power make power-check
-run latency tests/latency/run.sh
 
 failed=""
 for step in tile-layout tile-eco tile-signoff frontend-layout frontend-eco frontend-signoff \
