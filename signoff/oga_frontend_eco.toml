@@ -20,6 +20,15 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["_68515_"]
 reason = "only the velocity_busy lock and config_done's response may change: the AND2 eco_unlocked_gate and the NAND2 eco_locked_gate with their nets eco_unlocked and eco_locked, the write decode pins that they drive, config_done's reset NOR2 input, and the OA21 _68515_ that formed the old response and drives nothing once it is bypassed; it is removed"
 
+# PLANTED FAULT
+# The commit's write answered only once the velocity is computed, as in the frozen front end: the status bench
+# on sign-off's copy of the patched RTL must fail.
+[[fault]]
+name = "commit_answered_late"
+patch = "tests/eco/faults/commit_answered_late.patch"
+command = "tests/eco/status.sh build/eco_frontend/rtl"
+says = "STATUS BENCH NOT AS EXPECTED"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/oga_frontend/func.sdc"]

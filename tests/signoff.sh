@@ -113,7 +113,8 @@ await frontend.functional
 passed top-eco-functional && passed frontend-eco-functional &&
   run top-eco-functional-gds make top-eco-functional-gds
 run top-abstracts-functional make top-abstracts-functional
-run top-eco-signoff signoff run signoff/oga_top_eco.toml -j 8
+# It is the last long step, when little else runs, so it takes twelve cores.
+run top-eco-signoff signoff run signoff/oga_top_eco.toml -j 12
 run eco-bench tests/eco/run.sh build/eco/rtl
 wait
 
