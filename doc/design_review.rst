@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had no part in it and got only the requirements and
-the plan. They worked concrete cases through it and reported only faults that they could show. A second reading of
-the plan and the requirements added six cases, found without running anything. The plan was fixed as below, and
-no requirement was eased. Bench runs are named by their ``+test`` argument.
+Before any design work, the plan was reviewed by readers who had no part in it and who were given only the
+requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A
+second reading of the plan and the requirements added six cases, found without running anything. We fixed the plan
+as below, and no requirement was eased. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -19,12 +19,12 @@ First review
      - fix
      - covered by
    * - R1
-     - Command A writes a macro at the edge where command D, three behind, reads it, and A's row has left the sum register before D's read data is registered. Detection (r=100, b=10) then (r=100, b=6) loses a kernel on beam 8.
+     - Command A writes a macro on the edge where command D, three commands behind, reads it. A's row has left the sum register before D's read data is registered. For example, detection (r=100, b=10) followed by (r=100, b=6) loses a kernel on beam 8.
      - serious
-     - Write-hold register in each tile as a third forwarding source at T2; the macro model returns an unknown word on a same-address read and write
-     - bench ``edges`` (updates on one row at distances 1 to 4, sweep right after updates); tile assertions
+     - Write-hold register in each tile as a third forwarding source at T2. The macro model returns an unknown word on a same-address read and write.
+     - bench ``edges`` (updates on one row at distances 1 to 4, sweep right after updates) and the tile assertions
    * - R2
-     - A 9-bit lane sum wraps: K = 225 with ``hit_shift`` 0 on a cell at +40 gives 265, which wraps and clamps to the minimum. -128 less 129 wraps positive.
+     - A 9-bit lane sum wraps. For example, K = 225 with ``hit_shift`` 0 on a cell at +40 gives 265, which wraps and clamps to the minimum, and -128 less 129 wraps positive.
      - serious
      - 10-bit sum before the clamp
      - bench ``clamps``
@@ -36,20 +36,20 @@ First review
    * - R4
      - Root clock gates close during the synchronous reset, so partitions see no reset edge.
      - serious
-     - Every root-gate enable is ORed with the core reset; the core reset lasts at least 8 edges after the clock runs
-     - bench ``reset_lengths``; gate-level runs from random and all-ones starts; the four-state reset simulation
+     - Every root-gate enable is ORed with the core reset. The core reset lasts at least 8 edges after the clock runs.
+     - bench ``reset_lengths``, gate-level runs from random and all-ones starts, and the four-state reset simulation
    * - R5
      - Scan capture has an uncontrolled reset, and the PLL divider changes during shift.
      - serious
-     - In test mode the resets come from the pins, the software reset and lock are masked, ``pll_reset`` is held
+     - In test mode the resets come from the pins, the software reset and lock are masked, and ``pll_reset`` is held
      - scan shift simulation and capture check
    * - R6
-     - Idle power over its limit with the front end clocked whenever ``detection_ready`` is high.
+     - With the front end clocked whenever ``detection_ready`` is high, idle power is over its limit.
      - serious
-     - Only the queue and frame control run while waiting; clock gates on the gate pipeline, issue stage and each group of 8 table entries
+     - Only the queue and frame control run while waiting. Clock gates are placed on the gate pipeline, the issue stage and each group of 8 table entries.
      - idle-power script on the workload run
    * - R7
-     - Front end too small for 60% utilization.
+     - The front end is too small for 60% utilization.
      - serious
      - Outline set from the trial synthesis
      - floorplan check on the placed front end
@@ -92,12 +92,12 @@ Second review
      - fix
      - covered by
    * - S1
-     - The detection source and the readout sink have no clock to run their links on, since ``clk_core`` is made inside the block.
+     - The detection source and the readout sink have no clock to run their links on, because ``clk_core`` is generated inside the block.
      - serious
      - ``clk_core`` leaves the block ungated on ``clk_out_west`` and ``clk_out_east``, and both links are timed against it
      - every bench run drives the detection link on ``clk_out_west`` and samples readout on ``clk_out_east``
    * - S2
-     - Forwarding passes on increments that were masked from the write: beam 10 range 255, then beam 14 range 2 two cycles later, puts the first kernel's bins 0 and 1 into beam 13.
+     - Forwarding passes on increments that were masked from the write. For example, beam 10 range 255 followed two cycles later by beam 14 range 2 puts the first kernel's bins 0 and 1 into beam 13.
      - serious
      - A lane that is not written keeps its read value with no increment, and forwarding moves whole macro words
      - bench ``edges`` (beam 10 range 255, then beam 14 range 2 two cycles later)
@@ -125,11 +125,12 @@ Second review
 Review of the top's port change
 -------------------------------
 
-The change that keeps both ports away from the root clock gates (two output slots in the readout FIFO, and the
-front end's gate opened by a registered copy of ``detection_valid``) was read by a reviewer with no part in it,
-who worked the readout and detection handshakes cycle by cycle and ran the merge and FIFO behind the merge gate at
-ready duty cycles from 10% to 100% and through a core reset. Every frame gave 1,024 beats in order, one per cycle
-at full ready. One fault was shown, which predates the change. RTL was frozen before it was found.
+The change keeps both ports away from the root clock gates. It adds two output slots in the readout FIFO, and the
+front end's gate is opened by a registered copy of ``detection_valid``. A reviewer with no part in the change read
+it and worked the readout and detection handshakes cycle by cycle. The reviewer also ran the merge and FIFO behind
+the merge gate at ready duty cycles from 10% to 100% and through a core reset. Every frame gave 1,024 beats in
+order, one per cycle at full ready. One fault was shown. It predates the change and was found after the RTL was
+frozen.
 
 .. list-table::
    :header-rows: 1
@@ -143,32 +144,36 @@ at full ready. One fault was shown, which predates the change. RTL was frozen be
    * - P1
      - ``readout_last`` is not qualified by the readout port's reset stage. With beat 1,023 waiting and ``readout_ready`` low, a core reset request drops ``readout_valid`` at once while ``readout_last`` stays high until the merge's slots are cleared, or for as long as the clock stays stopped.
      - minor
-     - ``readout_last`` ANDed with the stage, as the functional ECO on the routed top (one AND2 cell). No beat moves, since valid is low.
-     - tests/eco, with the core reset requested by pin, by software and by loss of lock; it fails on the frozen RTL and passes on the patched copy
+     - ``readout_last`` is ANDed with the stage in the functional ECO on the routed top (one AND2 cell). No beat moves, because valid is low.
+     - tests/eco, with the core reset requested by pin, by software and by loss of lock. It fails on the frozen RTL and passes on the patched copy.
 
 Review of the scan ports and chain tails
 ----------------------------------------
 
-The change that puts each chain's pins next to its partition, moves the top's ``clk_core`` flops to the chain
-tails and times the scan ports only in the test modes was read by a reviewer with no part in it. The reviewer read
+The change puts each chain's pins next to its partition, moves the top's ``clk_core`` flops to the chain tails
+and times the scan ports only in the test modes. It was read by a reviewer with no part in it. The reviewer read
 the Scan and Floorplan sections, the top's constraints, pin and stitch scripts, its flow settings, the RTL port
-list and the top's sign-off configuration, and worked a shift through chain 1, capture, the functional mode with
-``scan_in`` left floating, and the shares against the flop counts. Checks were run on the top's placed and
-clock-tree databases of the first build after the change. An early sign-off run on the placed top found every scan
-port constrained in all three modes. Timing of the tree database in shift mode used placement parasitics, with
-``test_mode`` and ``scan_enable`` left free and the clock mux's PLL input held low, because OpenSTA passes no edge
-through a clock gate whose test enable is held high. The project's chain trace read the tree database's netlist
-with both partitions' final netlists.
+list and the top's sign-off configuration. The reviewer then worked through a shift on chain 1, capture, the
+functional mode with ``scan_in`` left floating, and the shares against the flop counts.
+
+Checks were run on the top's placed and clock-tree databases of the first build after the change. An early
+sign-off run on the placed top found every scan port constrained in all three modes. Timing of the tree database
+in shift mode used placement parasitics. It left ``test_mode`` and ``scan_enable`` free and held the clock mux's
+PLL input low, because OpenSTA passes no edge through a clock gate whose test enable is held high. The project's
+chain trace read the tree database's netlist together with both partitions' final netlists.
 
 Nothing was shown against the timing. A shift through chain 1 enters at ``scan_in[1]`` on the north edge above
-``u_tile0``, passes its 1,492 flops, leaves at ``u_tile0/scan_out[1]`` into 256 top flops headed by
+``u_tile0`` and passes its 1,492 flops. It leaves at ``u_tile0/scan_out[1]`` into 256 top flops headed by
 ``u_readout_merge.read_row[1]`` and reaches ``scan_out[1]`` above the tile, 1,748 shifts in all. The stitch gave
-chains of 1,716 to 1,748 flops (1.8% spread) and left out only the 34 synchronizer flops. In shift mode at FF the
-scan inputs held by at least 47 ps, the scan outputs by 24 ps and the hops from partition to tail by 4.4 ps, and
-setup kept more than 4.6 ns. Chain 15 is timed on ``pclk`` and held by 5.4 ps at ``scan_in[15]``. In the
-functional mode ``scan_in`` reaches only scan inputs of flops whose enable is low, so a floating input is never
-captured, and ``scan_out`` feeds no functional logic. ``scan_enable`` is timed in no mode. With an input delay of
-its own it reached the last top flop 2.2 ns after its pin at SS, well inside the 10 ns test period.
+chains of 1,716 to 1,748 flops (1.8% spread) and left out only the 34 synchronizer flops.
+
+In shift mode at FF, the scan inputs met hold by at least 47 ps, the scan outputs by 24 ps and the hops from
+partition to tail by 4.4 ps. Setup slack stayed above 4.6 ns. Chain 15 is timed on ``pclk`` and meets hold by
+5.4 ps at ``scan_in[15]``.
+
+In the functional mode, ``scan_in`` reaches only scan inputs of flops whose enable is low, so a floating input is
+never captured. The ``scan_out`` ports feed no functional logic. ``scan_enable`` is timed in no mode. With an input
+delay of its own, it reached the last top flop 2.2 ns after its pin at SS, well inside the 10 ns test period.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 Dolerite-OGA interface
 ======================
 
-This document gives what is seen at the ports and registers of ``oga_top``, fully enough to verify the block from.
-The function behind it is described in the Dolerite-OGA specification.
+The ports and registers of ``oga_top`` are given here in enough detail to verify the block. Its function is
+described in the Dolerite-OGA specification.
 
 Ports
 -----
@@ -38,13 +38,14 @@ port                   dir    width  clock       meaning
 ``scan_out``           out    16     ref_clk     scan chain outputs (test mode only)
 =====================  =====  =====  ==========  ===============================================================
 
-Both links are valid/ready links on ``clk_core``, which the block makes from ``ref_clk`` and sends out on
-``clk_out_west`` and ``clk_out_east``. A transfer happens at a rising edge where valid and ready are both high. The
-sender must hold valid and data until the transfer. ``detection_ready`` and ``readout_valid`` are low whenever the
-core is in reset, even while the PLL is stopped. ``detection_ready`` is high only in a cycle that follows one with
-``detection_valid`` high, since the front end's clock gate opens on a registered copy of valid: a word offered
-after a cycle without one waits at least one cycle. Words offered back to back keep the rate of one every two
-cycles.
+Both links are valid/ready links on ``clk_core``. The block makes ``clk_core`` from ``ref_clk`` and sends it out on
+``clk_out_west`` and ``clk_out_east``. A transfer happens at a rising edge where valid and ready are both high, and
+the sender must hold valid and data until the transfer. ``detection_ready`` and ``readout_valid`` are low whenever
+the core is in reset, even while the PLL is stopped.
+
+``detection_ready`` is high only in a cycle that follows one with ``detection_valid`` high, because the front end's
+clock gate opens on a registered copy of valid. A word offered after a cycle without one therefore waits at least
+one cycle. Words offered back to back keep the rate of one every two cycles.
 
 Detection word
 --------------
@@ -73,9 +74,11 @@ When readout is enabled, each frame's grid leaves as 1,024 beats of 256 bits, af
 beam order 0 to 127. Each beam gives eight beats, for the bins 0 to 31, 32 to 63, and so on up to 224 to 255. Within
 a beat, the cell of the beat's first bin plus i is in bits [8i+7:8i], as an 8-bit signed value. ``readout_last`` is
 high on beat 1,023 only, and only while ``readout_valid`` is high. The block sends one beat per cycle while
-``readout_ready`` is high. In the frozen design a core reset request with beat 1,023 waiting dropped
-``readout_valid`` but left ``readout_last`` high, and the functional ECO (patch ``eco/oga_top_readout_last.patch``)
-gates ``readout_last`` with the readout port's reset stage like ``readout_valid``.
+``readout_ready`` is high.
+
+In the frozen design, a core reset request with beat 1,023 waiting dropped ``readout_valid`` but left
+``readout_last`` high. The functional ECO (patch ``eco/oga_top_readout_last.patch``) gates ``readout_last`` with the
+readout port's reset stage, as ``readout_valid`` is gated.
 
 Interrupt
 ---------
@@ -87,8 +90,8 @@ APB
 
 The APB slave follows AMBA APB with wait states and error response. Registers are 32 bits wide and word aligned.
 Registers below 0x100 are in the ``pclk`` domain and answer with no wait state. Registers from 0x100 up are in the
-core and cross into it, so the access completes some cycles later. An access to them while the core is in reset ends
-at once with ``apb_pslverr`` high and read data 0. Unlisted addresses read 0, ignore writes and give no error.
+core. An access to them crosses into the core and completes some cycles later. If the core is in reset, the access
+ends at once with ``apb_pslverr`` high and read data 0. Unlisted addresses read 0, ignore writes and give no error.
 
 APB registers
 ~~~~~~~~~~~~~
@@ -106,11 +109,13 @@ address  name                access  fields                                     
 =======  ==================  ======  ===========================================================  ==============
 
 * ``PLL_CONTROL`` is reset only when ``presetn`` and ``rst_n`` are both asserted, as at power-on. Its enable and
-  divider are written only while ``pll_reset`` is 1 before the write. A write while it is 0 updates bit 0 only. If the written
-  enable or divider differ from the current ones the access ends with ``apb_pslverr``, and bit 0 is still written.
+  divider are written only if ``pll_reset`` is 1 before the write. A write while it is 0 updates bit 0 only. If the
+  written enable or divider differs from its current value, the access ends with ``apb_pslverr``. Bit 0 is still
+  written.
 * The PLL output is ``ref_clk`` frequency times ``pll_divider``. The default 11 gives 1.1 GHz from 100 MHz.
 * The lock-lost bit is set when the synchronized lock falls while the PLL is enabled and not held in reset, for
-  example when ``ref_clk`` stops. The PLL model drops lock two to four reference periods after the last reference edge.
+  example when ``ref_clk`` stops. The PLL model drops lock two to four reference periods after the last reference
+  edge.
 * The core is held in reset while the PLL is not locked (except in test mode).
 
 Core registers
@@ -173,9 +178,9 @@ Commit and apply
   following frame. Software that needs the set in the next frame polls ``STATUS`` until bit 2 reads 0 before it
   sends the frame.
 
-The frozen RTL differs in one point. Its commit write completes only after the computation has ended, so ``STATUS``
-bit 2 always reads 0 and commit pending is already set when the write completes. The front end's functional ECO
-(patch ``eco/frontend/oga_frontend_velocity_busy.patch``) gives the behaviour above.
+The frozen RTL differs in one point. Its commit write completes only after the computation has ended. ``STATUS``
+bit 2 therefore always reads 0, and commit pending is already set when the write completes. The functional ECO on
+the front end (patch ``eco/frontend/oga_frontend_velocity_busy.patch``) gives the behaviour above.
 
 Software sees the computation across the clock crossing, so we verify it with two windows:
 
@@ -185,16 +190,16 @@ Software sees the computation across the clock crossing, so we verify it with tw
   running enters the gate at the next edge. A word that waits behind a frame enters it after the frame's last
   readout beat at the earliest.
 
-The testbench places each commit's 36 cycles with the first window. It accepts either value of ``STATUS`` bits 0
-and 2 only for a read whose edge can lie on both sides of the computation's end, and requires the exact value
-otherwise. A frame takes the set only when its first word surely enters the gate after the end. A frame whose first
-word can meet the end is reported as an error, so the tests keep their frames clear of it.
+The testbench places each commit's 36 cycles using the first window. It accepts either value of ``STATUS`` bits 0
+and 2 only for a read whose edge can lie on either side of the computation's end, and otherwise requires the exact
+value. It expects a frame to take the set only when the frame's first word is certain to enter the gate after the
+end. A frame whose first word can meet the end is reported as an error, so the tests keep their frames clear of it.
 
 Macro accesses
 --------------
 
-Each tile holds its share of the grid in eight ``fakeregfile_128x64`` macros, and a macro draws power only at an
-edge where its read or write enable is high. The specification's power plan and idle power target rest on the
+Each tile holds its share of the grid in eight ``fakeregfile_128x64`` macros. A macro draws power only at an edge
+where its read or write enable is high. The power plan and the idle power target of the specification rest on the
 accesses below (Dolerite-OGA specification, sections Power grid and IR drop, and Clock gating and idle power).
 
 A tile command sampled at tile edge n reads its macros at edge n+1 and writes them at edge n+4, which are edges T1
@@ -214,12 +219,14 @@ readout read      the tile of the row   all eight                      none     
 ================  ====================  =============================  =============  ===================
 
 A passing detection issues one update row for each of its kernel beams inside 0 to 127. No macro is enabled at
-any other edge, so every macro is idle while the engine waits. A sweep row writes back every lane, including those
-at or above its boundary, which keep their value. Each frame therefore gives every macro 128 reads and 128 writes
-for the sweep and, with readout enabled, 128 more reads. A clear gives every macro 128 writes.
+any other edge, so every macro is idle while the engine waits. A sweep row writes back every lane, including the
+lanes at or above its boundary, which keep their value.
 
-A core reset drops the commands in the tile pipelines, and a command cut by it may have read its macros without
-writing them.
+Each frame gives every macro 128 reads and 128 writes for the sweep, and 128 more reads for the readout when it is
+enabled. A clear gives every macro 128 writes.
+
+A core reset drops the commands in the tile pipelines. A command cut off by the reset may have read its macros
+without writing them.
 
 Where requests meet
 -------------------

@@ -19,8 +19,7 @@ level             contents                                                    pl
                   forwarding, readout chain                                   ``u_tile3``)
 ================  ==========================================================  ===========================
 
-Port and register details are in the Dolerite-OGA interface document. This document covers the function, the
-pipeline, clocking, the floorplan and the sizes derived from them.
+Port and register details are in the Dolerite-OGA interface document.
 
 Normal operation
 ----------------
@@ -52,9 +51,8 @@ lane of range bin r         r mod 64
 ==========================  ==================================================
 
 A tile row is one 64-bit word in each of the eight macros, 512 bits in all, holding 64 range bins of one beam.
-Lane l of a tile owns the bins with r mod 64 = l, and macro m holds lanes 8m to 8m+7.
-
-The tile has 64 lanes, so a sweep row and a clear row each take one cycle.
+Lane l of a tile owns the bins with r mod 64 = l, and macro m holds lanes 8m to 8m+7. Because the tile has 64
+lanes, a sweep row and a clear row each take one cycle.
 
 Kernel and cell arithmetic
 --------------------------
@@ -84,10 +82,11 @@ A static reflector seen in direction (cos, sin) from a sensor moving at (vx, vy)
 
 * The direction table holds cos and sin of each beam in the vehicle frame, signed 12-bit with a scale of 2^-11.
 * The sensor velocity is signed 16-bit in units of 1/256 m/s. It is computed when software commits the ego motion,
-  from the ego speed v (1/256 m/s), the yaw rate w (2^-12 rad/s) and the mounting position (x, y) (1/256 m):
-  vx = v - ((w x y) >>> 12) and vy = (w x x) >>> 12, each saturated to 16 bits. The shift is arithmetic (floor).
+  from the ego speed v (1/256 m/s), the yaw rate w (2^-12 rad/s) and the mounting position (x, y) (1/256 m).
+  Then vx = v - ((w x y) >>> 12) and vy = (w x x) >>> 12, each saturated to 16 bits. The shift is arithmetic (floor).
 * The prediction is p = -((vx cos + vy sin) >>> 11), with the sum formed exactly.
-* The detection passes when the magnitude of (v_measured - p) is at most the threshold, with the threshold unsigned in 1/256 m/s.
+* The detection passes when the magnitude of (v_measured - p) is at most the threshold. The threshold is unsigned,
+  in 1/256 m/s.
 
 A detection that fails the gate is dropped. It adds no kernel, records no hit, and is counted in ``GATED_COUNT``.
 
@@ -146,13 +145,13 @@ readout    When enabled, the merge reads all 512 rows and sends 1,024 beats. The
 
 The frame counter then advances, the frame-done event is raised, and the next update phase begins.
 
-A sweep row carries, for each tile, the boundary in lanes, clamp(nearest hit - 64g, 0, 64). Lanes below the
+For each tile, a sweep row carries a boundary in lanes equal to clamp(nearest hit - 64g, 0, 64). Lanes below the
 boundary are lowered by ``miss_decrement``, and the others keep their value. A beam with no hit is lowered over all
 256 bins.
 
-A clear request waits for the update phase, stops taking words from the queue, lets the gate pipeline issue what
-it holds, and then writes 128 rows of zeros in every tile and resets the nearest-hit table. Words still in the
-queue are processed after the clear.
+A clear request waits for the update phase and stops taking words from the queue. The gate pipeline issues what
+it holds, and then 128 rows of zeros are written in every tile and the nearest-hit table is reset. Words still in
+the queue are processed after the clear.
 
 Kernel commands and slots
 -------------------------
@@ -175,9 +174,9 @@ The tile is a read-modify-write pipeline that never stalls.
 edge   stage
 =====  ==============================================================================================
 T0     command register
-T1     macro read: the per-macro read addresses are sampled
+T1     macro read, with the per-macro read addresses sampled
 T2     read data and the placed kernel increments are registered, with forwarding at distances 2 and 3
-T3     sum register: the adder with the distance-1 forward, saturation
+T3     sum register, fed by the adder with the distance-1 forward and saturation
 T4     macro write from the sum register, and the write-hold register takes the same word
 =====  ==============================================================================================
 
@@ -213,9 +212,9 @@ within a two-cycle slot, so that every beat reaches it in order and one per cycl
 
 The merge's FIFO drives the readout port from two registered output slots. A slot loads from the FIFO only while
 it is empty, and the two slots load and drain in turn, so the port sends one beat per cycle while
-``readout_ready`` is high. The load, and so each slot's clock gate enable, comes from registers alone:
+``readout_ready`` is high. The load, and with it each slot's clock gate enable, comes from registers alone.
 ``readout_ready`` reaches only the slot flags and the drain pointer, which sit on the register tree with the
-port's other registers, and no clock gate, whose clock arrives far ahead of them.
+port's other registers. It reaches no clock gate, because a gate's clock arrives far ahead of these registers.
 
 Latency and throughput
 ----------------------
@@ -227,7 +226,7 @@ cycles, with no contention:
 edge    event
 ======  =================================================================
 0       taken into the input queue
-1       taken into the first gate stage: direction table read, classes
+1       taken into the first gate stage, direction table read, classes
 2       partial products of the prediction, weight table read
 3       prediction summed
 4       compare, kernel command formed
@@ -264,17 +263,18 @@ the root of the core tree and leaves the block ungated on ``clk_out_west`` and `
 source and the readout sink run their links on these clocks, since the core clock is made inside the block.
 
 Root clock gates feed the front end, each tile and the readout merge. Each gate's enable is its unit's activity
-ORed with the core reset, so every flop sees the reset edges, and the gates open when ``test_mode`` is high. The
-tile and merge gates take the reset from a register of their own, clocked by the root clock, because these gates
-sit far ahead of the registers in the tree and across the die from the reset synchronizer. They open one cycle
-after the core reset asserts and close one cycle after it ends, which leaves every flop behind them its reset
-edges, since the core reset is released only after eight ``clk_core`` edges. Each of these registers also takes
-its unit's activity (the tile's reads and commands, the merge's readout start), which opens the gate anyway; the
-registers then differ, and synthesis cannot merge them into one register whose output crosses the die.
+ORed with the core reset, so every flop sees the reset edges. The gates open when ``test_mode`` is high.
+
+The tile and merge gates take the reset from a register of their own, clocked by the root clock, because these
+gates sit far ahead of the registers in the tree and across the die from the reset synchronizer. They open one
+cycle after the core reset asserts and close one cycle after it ends. Every flop behind them still gets its reset
+edges, because the core reset is released only after eight ``clk_core`` edges. Each of these registers also takes
+its unit's activity (the tile's reads and commands, the merge's readout start), which opens the gate anyway. The
+registers therefore differ, and synthesis cannot merge them into one register whose output crosses the die.
 
 The front end's gate opens on a register that samples ``detection_valid`` beside the port, not on the port
-itself, so no port reaches a gate enable. Both sides of the detection handshake are qualified by that register:
-a word moves only in a cycle whose closing edge the gate passes, and a burst that finds the front end idle starts
+itself, so no port reaches a gate enable. Both sides of the detection handshake are qualified by that register.
+A word moves only in a cycle whose closing edge the gate passes, and a burst that finds the front end idle starts
 one cycle later.
 
 Resets
@@ -283,11 +283,11 @@ Resets
 ======================  ====================  ===========================================  ============
 reset                   asserted by           clears                                       minimum
 ======================  ====================  ===========================================  ============
-core reset              ``rst_n`` low, PLL    front end, tiles, merge, distribution, the   20 ns on
-                        not locked, or        core half of the APB crossing; ends an APB   ``rst_n``
-                        ``CORE_RESET``        core access in flight with an error
+core reset              ``rst_n`` low, PLL    front end, tiles, merge, distribution, both  20 ns on
+                        not locked, or        halves of the APB crossing. Ends an APB      ``rst_n``
+                        ``CORE_RESET``        core access in flight with an error.
 APB reset               ``presetn`` low       APB slave, ``CORE_RESET``, interrupt         20 ns
-                                              registers, the pclk half of the crossing
+                                              registers, both halves of the crossing
 PLL control reset       ``presetn`` and       ``PLL_CONTROL``                              20 ns of
                         ``rst_n`` both low                                                 overlap
 ======================  ====================  ===========================================  ============
@@ -314,9 +314,15 @@ reset synchronously, and wide data registers have no reset.
 Test mode
 ---------
 
-With ``test_mode`` high, the core and APB resets come straight from ``rst_n`` and ``presetn`` through a multiplexer
-after each synchronizer, the software reset and the lock are masked, ``pll_reset`` is held asserted, and ``ref_clk``
-clocks the core. Scan then controls every reset, and shift never disturbs the PLL.
+With ``test_mode`` high, the following changes apply.
+
+* The core and APB resets come straight from ``rst_n`` and ``presetn`` through a multiplexer after each
+  synchronizer.
+* The software reset and the lock are masked.
+* ``pll_reset`` is held asserted.
+* ``ref_clk`` clocks the core.
+
+Scan then controls every reset, and shift never disturbs the PLL.
 
 =========  =============  ===============  =====================
 mode       ``test_mode``  ``scan_enable``  clocks
@@ -349,23 +355,24 @@ front end   7            ``scan_in[14:8]``
 top pclk    1            ``scan_in[15]``
 ==========  ===========  ======================
 
-The chain counts follow from the flop counts of the built design: 2,984 scan flops in each tile, 11,144 in the
-front end and 3,108 ``clk_core`` flops in the top, 26,188 in all or about 1,746 per chain. Two chains per tile give
-1,492 flops each and seven in the front end give 1,592. The top's own ``clk_core`` flops are stitched at the tails
-of the 15 partition chains, between the partition's ``scan_out`` pin and the top port. Up to 256 go onto each tile
-chain and up to 156 onto each front-end chain, room for 3,140, so every chain ends between 1,716 and 1,748 flops,
-within 2% of the mean. Each
-top flop joins the nearest chain tail that has room. Every partition ``scan_in`` pin therefore stays on its own top
-port, as in the RTL, and only top ports change.
+The chain counts follow from the flop counts of the built design. There are 2,984 scan flops in each tile, 11,144
+in the front end and 3,108 ``clk_core`` flops in the top, 26,188 in all or about 1,746 per chain. Two chains per
+tile give 1,492 flops each, and seven in the front end give 1,592.
+
+The top's own ``clk_core`` flops are stitched at the tails of the 15 partition chains, between the partition's
+``scan_out`` pin and the top port. Each top flop joins the nearest chain tail that has room. Up to 256 go onto
+each tile chain and up to 156 onto each front-end chain, which gives room for 3,140. Every chain therefore ends
+between 1,716 and 1,748 flops, within 2% of the mean. Every partition ``scan_in`` pin stays on its own top port, as
+in the RTL, and only top ports change.
 
 Each chain's pins sit next to the partition that it runs through: the north tiles' chains on the north edge above
 them, the south tiles' chains on the south edge below them, and the front end's chains, ``test_mode`` and
 ``scan_enable`` on the north edge of the west column. The ``pclk`` chain's pins sit among the APB pins.
 
-The scan ports carry data only while the tester shifts, with ``ref_clk`` through the clock mux and ``pclk``, so they
-are timed in the shift and capture modes at the 10 ns test period, half of it outside. In the functional mode
-``scan_enable`` is held low, nothing that enters at ``scan_in`` is captured, and ``scan_out`` shows no functional
-data, so the inputs are held low by case analysis and the outputs' paths are false.
+The scan ports carry data only while the tester shifts, with ``ref_clk`` through the clock mux and ``pclk``. They
+are therefore timed in the shift and capture modes at the 10 ns test period, half of it outside. In the functional
+mode ``scan_enable`` is held low. Nothing that enters at ``scan_in`` is captured and ``scan_out`` shows no
+functional data, so the inputs are held low by case analysis and the outputs' paths are false.
 
 Flops are swapped for SDFH scan flops and stitched by location after global placement by our own database
 script. Clock gates take ``scan_enable`` on their test pin in the partitions and ``test_mode`` at the root. No chain
@@ -390,19 +397,19 @@ The top is twice as wide as it is tall, 419 by 210 um.
 * The PLL is 24 by 24 um with its pins on the north side. Its 4 um halo is kept free of cells and of M1 to M4
   routing, and no core strap crosses it.
 
-The tile places its eight macros in one row along its north edge, in pairs whose pin edges face a shared channel
-(MY, channel, R0), which gives four channels of at most 12 um. The lane logic of macro m lies under macro m. The
-command and ``read_*`` pins sit on the west edge at the lane band, ``chain_in_*`` on the west edge and
-``chain_out_*`` on the east edge. The macro pins on M4 escape on M5 over the macros, which block only M1 to M4.
+The tile places its eight macros in one row along its north edge, in pairs whose pin edges face each other
+across a channel (MY, channel, R0), which gives four channels of at most 12 um. The lane logic of macro m lies
+under macro m. The command and ``read_*`` pins sit on the west edge at the lane band, ``chain_in_*`` on the west
+edge and ``chain_out_*`` on the east edge. The macro pins on M4 escape on M5 over the macros, which block only M1 to M4.
 
 The front end puts the queue and gate at the west, the tables in the middle, and the issue stage with the command
 pins on the east edge at the mid channel. The configuration pins are on its south edge.
 
-Each level's core is sized from its synthesis for the target utilization, 54% in the tile and 60% in the front
-end, counting cells, taps and macros over the core, with 0.073 um2 added per flop for the scan swap. Placement
-then resizes and buffers cells before it is measured, which added 1.3 points in the front end, so the targets
-script accepts a placed utilization within 3 points of the target. The outline cannot grow to absorb this,
-because the die-area goals below are set from these same outlines.
+Each level's core is sized from its synthesis for a target utilization of 54% in the tile and 60% in the front
+end. Utilization counts cells, taps and macros over the core, and 0.073 um2 is added per flop for the scan swap.
+Placement then resizes and buffers cells before utilization is measured, which added 1.3 points in the front end.
+The targets script therefore accepts a placed utilization within 3 points of the target. The outline cannot grow
+to absorb this, because the die-area goals below are set from these same outlines.
 
 .. list-table::
    :header-rows: 1
@@ -418,17 +425,21 @@ because the die-area goals below are set from these same outlines.
    * - ``oga_frontend``
      - 133.49 x 89.37
      - 131.33 x 87.21
-     - (6,060 + 11,094 x 0.073) / 0.60 = 11,440 um2, with the width set by the west column beside the tiles
+     - (6,060 + 11,094 x 0.073) / 0.60 = 11,450 um2, with the width set by the west column beside the tiles
    * - ``oga_top``
      - 419.04 x 209.52
      - 416.88 x 207.36
-     - the height from two tile rows, a 10 um mid channel and 5 um edges, and the width twice the height
+     - half the width that the columns need, rounded up to a pair of rows, and the width twice the height
 
 At the top, a 5 um edge and the front end (133.49 um) make the west column, with a 10 um channel to the tiles,
 whose two columns take 2 x 118.26 + 10 um. The east column takes the last 24 um, its 5 um edge included. These
-add up to 419.01 um, and the built die is 419.04 um wide because the macros snap to the placement grid (the front
-end stands at x = 5.04 um and the first tile 9.99 um east of it), so no channel is wider than 10 um. The plan's first cut (340 by 170 um, a front end of 74 by 92 um) was
-smaller because the front end has about twice the cells that the plan expected.
+add up to 419.01 um. Half of that, rounded up to a pair of 0.27 um rows, gives the height of 209.52 um, which is
+more than the 209.00 um that two tile rows need with the mid channel and the edges. The die is twice as wide as it
+is tall, 419.04 um. The front end stands at x = 5.04 um and the first tile 9.99 um east of it, so no channel is
+wider than 10 um.
+
+The first floorplan (340 by 170 um, a front end of 74 by 92 um) was smaller because the front end has about twice
+the cells that were first estimated.
 
 These outlines give each level's die area, which sign-off reports as ``die_area_um2``. As goals they read:
 
@@ -469,8 +480,14 @@ Verification
 ------------
 
 The self-checking top-level testbench is written from this specification and the interface document, and scores
-every readout beat against a reference model. Its runs cover the sustained workload (which also measures the rate
-and gives the activity for power), random traffic with back-pressure, edge beams and bins, the forwarding distances,
-both clamps, empty and back-to-back frames, clear, malformed words, commits against frame boundaries, PLL
-reprogramming and lock loss, and each reset alone and together at its minimum length. A latency test of our own
-probes the tile macros and checks the latency table.
+every readout beat against a reference model. Its runs cover:
+
+* the sustained workload, which also measures the rate and gives the activity for power
+* random traffic with back-pressure
+* edge beams and bins, the forwarding distances and both clamps
+* empty and back-to-back frames, clear and malformed words
+* commits against frame boundaries
+* PLL reprogramming and lock loss
+* each reset alone and together at its minimum length
+
+A latency test of our own probes the tile macros and checks the latency table.
