@@ -30,29 +30,29 @@ that had been sized for registers, and its clock came 130 ps late through the le
                   50.0  386.0   library hold time
                         -177.3   slack (VIOLATED)
 
-The macro has a 50 ps hold time on every input and gives read data 218 ps after its edge, while its inputs come
-straight from T3 registers with most of the period to spare. Each macro now gets a buffer of its own, fed from one
-buffer below the root of its branch, so that it is clocked early. Trials on the tile at the fast corner, with the
-same tree and no margin:
+The macro has a 50 ps hold time on all inputs and gives read data 218 ps after its edge. Its inputs come straight
+from T3 registers with most of the period to spare. Each macro now gets a buffer of its own, fed from one buffer
+below the root of its branch, so that it is clocked early. Trials on the tile at the fast corner, with the same
+tree and no margin, gave these results:
 
-==========================  ======================  ===================  ========================
-macro clock                 macro hold (ps)         hold endpoints < 0   hold TNS (ps)
-==========================  ======================  ===================  ========================
+==========================  ======================  ====================  ========================
+macro clock                 macro hold (ps)         hold endpoints < 0    hold TNS (ps)
+==========================  ======================  ====================  ========================
 on the nearest leaf net     -177.3                  1,964 (10 ps margin)  -
-own buffer at the leaf      -78.0                   1,458                -44,901
-own buffer, two levels up   -47.8                   1,155                -20,744
-own buffer, one below root  +7.5                    395                  -4,923
-==========================  ======================  ===================  ========================
+own buffer at the leaf      -78.0                   1,458                 -44,901
+own buffer, two levels up   -47.8                   1,155                 -20,744
+own buffer, one below root  +7.5                    395                   -4,923
+==========================  ======================  ====================  ========================
 
 Scan hops
 ---------
 
 ``frontend-cts-2`` still stopped at the cap (9,442 buffers), with 9,396 endpoints under the 10 ps hold margin.
-The tree itself is balanced: register arrivals at the fast corner lie between 172 and 198 ps over every gated
-branch and the free one. Nearly every endpoint was a scan input. A scan hop goes straight from one flop's QN to
+The tree itself is balanced, and register arrivals at the fast corner lie between 172 and 198 ps over all gated
+branches and the free one. Nearly every endpoint was a scan input. A scan hop goes straight from one flop's QN to
 the next flop's SI, and the flop's clock-to-output at the fast corner barely covers the 8 ps hold uncertainty and
-the SI hold time, so most hops need one buffer whatever the tree does. The hold margin was cut to 4 ps, which is
-what flat timing of a block inside the top may differ by, and the cap raised to 40% of the cells.
+the SI hold time, so most hops need one buffer whatever the tree does. The hold margin was cut to 4 ps, the
+amount by which flat timing of a block inside the top may differ, and the cap was raised to 40% of the cells.
 
 Result
 ------

@@ -2,12 +2,12 @@ Front-end placement
 ===================
 
 The front end has no macros. Its core is sized for 60% utilization from the synthesized area plus the growth of
-the scan swap, (6,060 + 11,094 x 0.073) / 0.60 = about 11,440 um2, at the plan's aspect ratio of 74 to 92. That gives
-a core of 95.9 by 119.3 um, against the plan's first cut of 74 by 92 um, because the front end has about twice the
-cells that the plan expected (see the trial synthesis record).
+the scan swap, at the plan's aspect ratio of 74 to 92. The area is (6,060 + 11,094 x 0.073) / 0.60, or about
+11,450 um2, and the core was built at 95.9 by 119.3 um. The plan's first cut was 74 by 92 um, but the front
+end has about twice the cells that the plan expected (see Trial synthesis of every level).
 
-All runs place at the slow corner with scan flops, clock gates, 5% OCV and 27 ps of setup uncertainty, with ideal
-clocks, and repair setup after detailed placement.
+All runs place at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV and 27 ps of setup
+uncertainty. Setup is repaired after detailed placement.
 
 Runs
 ----
@@ -36,8 +36,8 @@ gate's partial products (-0.6 ns) and the prediction sum (-0.6 ns) failing. The 
 
 ``frontend-place-2`` then met every register-to-register path (+54.5 ps) but failed by 78 ps from the
 ``scan_enable`` input, budgeted at half the core period, into 11,144 scan-enable pins. ``scan_enable`` switches only
-in shift mode at a 10 ns period, and sign-off holds it by case analysis in the other modes, so the flow's own
-constraints now give it no share of the core period.
+in shift mode at a 10 ns period, and sign-off holds it by case analysis in the other modes. The flow's own
+constraints therefore now give it no share of the core period.
 
 ``frontend-place-3`` failed by 66 ps only on ``frame_active``, an output with 0.60 of the period budgeted outside.
 The signal reaches the front end's root clock gate in the top through one OR gate, so the top needs only that
@@ -62,5 +62,5 @@ scan chains             7 of 1,592 flops
 floorplan check         every item passes
 ======================  ================
 
-The utilization is 1.3 points over the 60% target after repair. The check allows 3 points at placement, and the
-clock tree and hold repair will add more, so the outline is to be revisited with the first routed run.
+The utilization is 1.3 points over the 60% target after repair. The check allows 3 points at placement. The clock
+tree and hold repair will add more, so the outline will be revisited with the first routed run.

@@ -2,8 +2,8 @@ Front-end scan order
 ====================
 
 The front end holds 11,144 scan flops in seven chains of 1,592. The chains are stitched by location after global
-placement, in stripes across seven bands from south to north. In ``frontend-cts-3`` hold repair after the tree
-inserted 7,079 buffers, and the first ECO another 1,642, nearly all of them on scan hops. The routed block came
+placement, in stripes across seven bands from south to north. In ``frontend-cts-3``, hold repair after the tree
+inserted 7,079 buffers and the first ECO another 1,642, nearly all of them on scan hops. The routed block came
 to 71.5% utilization before the ECO and 72.6% after it, against a plan of 60%.
 
 Diagnosis
@@ -39,10 +39,12 @@ the launch clock is early and the capture clock late, and the two paths meet onl
 We define the skew of a hop as the late capture arrival, less the early launch arrival, less the credit at the
 common buffer. Across leaves its median was 17.5 ps at the fast corner, and the slack of every hop was
 19 ps minus that skew to within a few picoseconds. The SDFH hold time against the QN clock-to-output is not the
-cause, since hops on one leaf all pass with at least 14 ps. Only 1,710 hops must cross leaves (one fewer than
-the leaf groups in each chain), so an order that keeps each leaf together, and crosses between leaves that
-share a low buffer or run from a later arrival to an earlier one, removes most of the misses. About 750
-hops also missed at the slow corner, and their skew follows the same rule.
+cause, because hops on one leaf all pass with at least 14 ps.
+
+Only 1,710 hops must cross leaves (one fewer than the leaf groups in each chain). Most of the misses are
+therefore removed by an order that keeps each leaf together and crosses between leaves that share a low buffer
+or run from a later arrival to an earlier one. About 750 hops also missed at the slow corner, and their skew
+follows the same rule.
 
 Fix
 ---
@@ -121,9 +123,9 @@ chains traced from it.
 ECO and sign-off
 ----------------
 
-``frontend-eco-6`` ran the ECO of commit 7700cf9 on ``frontend-route-6``. Its first round found 641 hold endpoints
-and inserted 606 hold buffers, and rerouted 1,253 changed nets. The second session found nothing to repair
-(+9.6 ps setup and +3.3 ps hold against the flow constraints, no slew or capacitance miss), so the ECO stopped
+``frontend-eco-6`` ran the ECO of commit 7700cf9 on ``frontend-route-6``. Its first round found 641 hold endpoints,
+inserted 606 hold buffers and rerouted 1,253 changed nets. The second pass found nothing to repair. It measured
++9.6 ps setup and +3.3 ps hold against the flow constraints, with no slew or capacitance miss, so the ECO stopped
 after one round (``eco_rounds.txt``).
 
 =====================================  ===================  ===================
@@ -137,10 +139,10 @@ sign-off setup, worst (SS)             +15.9 ps             +9.6 ps
 sign-off hold, worst (FF)              +3.9 ps              +3.3 ps
 =====================================  ===================  ===================
 
-Sign-off's whole run on ``frontend-eco-6`` passed every check but ``record``, whose cell area had moved by more
-than 2% from the recorded figure, so the run was repeated with ``--record`` (``runs/runs.rst``). Equivalence and
+Sign-off's whole run on ``frontend-eco-6`` passed every check but ``record``. The cell area had moved by more
+than 2% from the recorded figure, so the run was repeated with ``--record`` (see the Runs table). Equivalence and
 the RTL check are part of that run. The scan shift simulation (``tests/scan/run.sh oga_frontend``) passed on its
-netlist: seven chains of 1,592 flops, shifted in 1,720 cycles.
+netlist, with seven chains of 1,592 flops shifted in 1,720 cycles.
 
 Open items
 ----------

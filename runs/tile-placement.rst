@@ -1,8 +1,8 @@
 Tile placement
 ==============
 
-The tile was floorplanned from its synthesized area and placed with scan flops, clock gates, 5% OCV and 27 ps of
-setup uncertainty at the slow corner (SS, 0.63 V, 100 C), with ideal clocks.
+The tile was floorplanned from its synthesized area. It was placed at the slow corner (SS, 0.63 V, 100 C) with
+ideal clocks, scan flops, clock gates, 5% OCV and 27 ps of setup uncertainty.
 
 Outline
 -------
@@ -19,10 +19,10 @@ Runs
 ----
 
 ``tile-place-1`` placed the RTL with the first tile netlist and a core sized from the first synthesis (5,004 um2).
-After the tile RTL's final changes the netlist grew to 5,536 um2 and the same core came out at 60.3% after
-placement, so the core was resized as above.
+After the tile RTL's final changes the netlist grew to 5,536 um2, and the same core came out at 60.3% after
+placement. The core was therefore resized as above.
 
-``tile-place-2`` is the run the figures below come from. Its only change from the run before it is the flow
+``tile-place-2`` is the run the figures below come from. Besides the resized core, it changes the flow
 constraint on ``scan_enable``, which gets no share of the core period, since it switches only in shift mode.
 
 ======================  ================
@@ -41,5 +41,5 @@ From the detailed placement report::
     detailedplace__design__instance__utilization 0.543193
     pass 2 chains of 1492, 1492 flops, 2984 scan flops, spread 0.0%
 
-Not checked at this stage: hold (before the clock tree it shows -9.8 ps, which the tree and hold repair decide),
-routing, IR drop.
+Hold, routing and IR drop were not checked at this stage. Before the clock tree, hold shows -9.8 ps, which the
+tree and hold repair decide.

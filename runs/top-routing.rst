@@ -18,15 +18,15 @@ Three causes were found and each is handled in the tree stage's hooks:
 
 * The port buffers of ``clk_out_west`` and ``clk_out_east`` hang on the core clock's root net, so the builder took
   that net for one that already had a tree and skipped it. Their inputs are taken off before the tree is built and
-  put on the register leaf nearest to each buffer after it, so the forwarded edge leaves with the registers.
+  put on the register leaf nearest to each buffer afterwards. The forwarded edge then leaves with the registers.
 * The forwarded clocks are generated on output ports. They are left out while the tree is built and come back
   when the constraints are read again after it.
 * ``clk_core`` starts on the PLL's output pin, a macro pin, which the builder's latency balancing does not
-  handle. While the tree is built the clock starts at the output of the clock mux that the PLL drives.
+  handle. While the tree is built, the clock starts at the output of the clock mux that the PLL drives.
 
 ``top-cts-4`` built the tree. The top's registers are balanced with the partitions' insertion delay (217 ps at SS
-from the tile's view), so the core clock reaches the top's registers about 520 ps after the PLL pin, through a
-chain of delay buffers, while the root clock gates sit about 300 ps earlier.
+from the tile's view), so the core clock reaches them about 520 ps after the PLL pin through a chain of delay
+buffers. The root clock gates sit about 300 ps earlier.
 
 Root gates and the core reset
 -----------------------------
@@ -35,7 +35,7 @@ With the tree built, the reset term of the merge and tile root gates missed setu
 The term came straight from the core reset synchronizer, across the die from the gates, and the gates are
 clocked far ahead of it. The RTL now registers the term beside the gates (``oga_activity_timer`` and the merge
 gate). Synthesis merges these equal registers into one, so the term still reaches the merge gate from the tile
-gate's timer, 5 ps short after the ECO.
+gate's timer. That path was 5 ps short after the ECO.
 
 Remaining setup misses after global routing
 -------------------------------------------
@@ -58,8 +58,9 @@ this pass.
 Sign-off after the ECO
 ----------------------
 
-``top-eco-3`` is the top's ECO with clock-net repair, on the front end's views from before its last ECO, merged with
-the final partition GDS. Its whole sign-off run failed on these items, all in the pending list:
+``top-eco-3`` is the top's ECO with clock-net repair. It used the front end's views from before that partition's
+last ECO and was merged with the final partition GDS. Its whole sign-off run failed on the items below, which are
+all in the pending list.
 
 ==========================  ===============================================================================
 item                        result
@@ -73,41 +74,48 @@ equiv, rtl                  15 partition scan inputs rewired by the top's scan s
 ==========================  ===============================================================================
 
 Passed: placement, grid, routing, macros, LVS, crossings, constraints, exceptions, the bench and its gate-level
-runs from random and all-ones starts, coverage, mutants and power. Flat timing across the levels
-(``tests/flat_sta``) shows more than the views do: setup -233.2 ps from the tiles' chain ends to the top's
-``scan_out`` ports, which the functional mode times at the core period, and hold -88.7 ps at SS into the front
-end's input queue, whose registers are clocked later than the top's mean arrival.
+runs from random and all-ones starts, coverage, mutants and power.
+
+Flat timing across the levels (``tests/flat_sta``) finds more than the views do. It gives setup -233.2 ps from
+the tiles' chain ends to the top's ``scan_out`` ports, which the functional mode times at the core period. It
+also gives hold -88.7 ps at SS into the front end's input queue, whose registers are clocked later than the top's
+mean arrival.
 
 Second pass
 -----------
 
-The top's RTL changed so that no port reaches a clock gate enable: the readout FIFO drives the port from two
-registered slots that load while empty, and the front end's root gate opens on a registered copy of
-``detection_valid``, which also qualifies both sides of the detection handshake. The tile and merge gates' reset
-registers now differ, so synthesis keeps them apart. The flow changed in four places, each for a cause read in
-``top-eco-3`` or in flat timing:
+The top's RTL changed so that no port reaches a clock gate enable. The readout FIFO drives the port from two
+registered slots that load while empty. The front end's root gate opens on a registered copy of
+``detection_valid``, which also qualifies both sides of the detection handshake. The reset registers of the tile
+and merge gates now differ, so synthesis keeps them apart. The flow changed in four places, each for a cause read
+in ``top-eco-3`` or in flat timing:
 
 * A BUFx24 beside each partition's clock pin. The views give the pin only its first buffer's capacitance
-  (4.5 fF in the tile), while the pin's net runs on inside the partition; flat timing had a root gate driving
-  22 fF at 350 ps of slew, and the tiles' registers 90 ps later than their views said.
+  (4.5 fF in the tile), while the pin's net runs on inside the partition. In flat timing, a root gate drove
+  22 fF at 350 ps of slew, and the tiles' registers were 90 ps later than their views said.
 * Group buffers for far leaf sinks. The tree builder stops splitting a region at 15 sinks, so leaf buffers drove
   registers up to 85 um away at 170 ps of clock slew. Sinks over 20 um from their leaf buffer now get a buffer at
-  their group's centre, driven from the net that drives the leaf, so they keep the leaf's depth. Its cluster
-  settings (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``) did not change the leaves and were dropped.
+  their group's centre, driven from the net that drives the leaf, so they keep the leaf's depth. The builder's
+  cluster settings (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``) did not change the leaves and were dropped.
 * The M8 and M9 mesh at an 8 um pitch with 1.8 um straps, 20 um bump pads over two or three straps of their net,
   and a VSS bump of the PLL's own.
 * The ECO repairs setup with 15 ps in hand and, at the top, slew with 20%.
 
-``top-eco-4`` (8 um mesh with 1.6 um straps and 16 um pads, group buffers hung below their leaf, slew repaired
-with 5%) met setup and hold in every mode in sign-off's timing, and VDD's drop was within its limit. Its open
-items were VSS at 1.61% at ``u_tile0``, three port registers (the readout stage) 98 ps after the mean arrival,
-one timer register at 61.3 ps of clock slew at TT, and eleven long distribution nets up to 56 ps over the slew
-limit after the ECO's reroute. Each of the last three changes above answers one of them. Flat timing on
-``top-eco-4`` with the final partitions improved from setup -233.2 and hold -88.7 ps to -146.3 and -30.7 ps.
+``top-eco-4`` had an 8 um mesh with 1.6 um straps and 16 um pads, group buffers hung below their leaf, and slew
+repaired with 5%. It met setup and hold in all modes in sign-off's timing, and VDD's drop was within its limit.
+Its open items were these:
+
+* VSS at 1.61% at ``u_tile0``
+* three port registers (the readout stage) 98 ps after the mean arrival
+* one timer register at 61.3 ps of clock slew at TT
+* eleven long distribution nets up to 56 ps over the slew limit after the ECO's reroute
+
+Each of the last three flow changes listed earlier answers one of them. Flat timing on ``top-eco-4`` with the
+final partitions improved from setup -233.2 and hold -88.7 ps to -146.3 and -30.7 ps.
 
 ``top-eco-5`` is the top rebuilt from its floorplan with all four changes and repaired by the ECO. Global routing
-had no overflow and the ECO's detailed route ended with no violation. Its whole sign-off run ended OPEN: every
-failing item is in the pending list.
+had no overflow and the ECO's detailed route ended with no violation. Its whole sign-off run ended OPEN, with
+all failing items in the pending list.
 
 ==========================  ===============================================================================
 item                        result
@@ -123,11 +131,11 @@ levels                      the tile's run is OPEN on its mutant bar; the front 
 equiv, rtl                  15 partition scan inputs rewired by the top's scan stitch (``tool:`` row)
 ==========================  ===============================================================================
 
-Passed besides: placement, grid, routing, macros, DRC, LVS, crossings, constraints, exceptions, the bench and its
+Also passed: placement, grid, routing, macros, DRC, LVS, crossings, constraints, exceptions, the bench and its
 gate-level runs, coverage, mutants, power and the die-area goal.
 
-Flat timing on ``top-eco-5`` with the final partitions (``tests/flat_sta``): setup -136.2 ps in func at SS over
-14 endpoints, all from the tiles' chain ends to the top's ``scan_out`` ports; hold -25.0 ps in func and -35.0 ps in
-shift at FF, from ``detection_data`` into the front end's input queue. Flat timing finds the front end's queue
-registers about 30 ps later at FF than its view does, and partition pins with more load than the views give them;
-the top's own sign-off passes both groups of paths.
+Flat timing on ``top-eco-5`` with the final partitions (``tests/flat_sta``) gives setup -136.2 ps in func at SS
+over 14 endpoints, all from the tiles' chain ends to the top's ``scan_out`` ports. Hold is -25.0 ps in func and
+-35.0 ps in shift at FF, from ``detection_data`` into the front end's input queue. Flat timing finds the front
+end's queue registers about 30 ps later at FF than its view does, and partition pins with more load than the views
+give them. The top's own sign-off passes both groups of paths.
