@@ -3,9 +3,8 @@ Dolerite-OGA integration notes
 
 Dolerite-OGA is delivered as one hard block, ``oga_top``, of 419.04 by 209.52 um in ASAP7. It contains the front
 end partition, four bank tiles, the readout merge, the APB registers and its own PLL, which turns a 100 MHz
-reference into the 1.1 GHz core clock. These notes give what the SoC team needs to place, supply, clock, time and
-test it. Ports and registers are described in the Dolerite-OGA interface document, and the function in the
-Dolerite-OGA specification.
+reference into the 1.1 GHz core clock. Ports and registers are described in the Dolerite-OGA interface document,
+and the function in the Dolerite-OGA specification.
 
 Unless stated otherwise, figures come from run ``top-eco-5`` (the top after its fifth ECO, with ``tile-eco-3`` and
 ``frontend-eco-5``). The sections on the views and the open items come from ``top-eco-13`` and its functional
@@ -17,7 +16,7 @@ Deliverables
 ------------
 
 ``make handoff`` builds every view from the committed sources and the final databases into ``build/handoff``.
-Each Liberty view is written in an OpenROAD session of its own, with the cells, partitions and PLL of that corner
+Each Liberty view is written by a separate OpenROAD run, which loads the cells, partitions and PLL of that corner
 only.
 
 =============  =====================================================================================================
@@ -51,7 +50,9 @@ east     ``readout_ready``, ``readout_valid``, ``readout_last``,         y 92.3 
          ``clk_out_east``, ``readout_data[255:0]``
 south    ``ref_clk``                                                     x 33.6, east of the PLL halo
 south    ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``irq``            x 40.5 to 95.8
-north    ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``       see Scan pins below
+north    ``test_mode``, ``scan_enable``, the scan pins of chains 0 to 3  see Scan pins below
+         and 8 to 14
+south    the scan pins of chains 4 to 7 and 15                           see Scan pins below
 =======  ==============================================================  ==============================
 
 The hand-off's ``oga_top_pins.csv`` lists every pin and bump with its edge, layer and centre, as read from the
@@ -120,8 +121,8 @@ Since the forwarded clocks arrive later than the mean, the partners gain or lose
 Reset and PLL sequence
 ----------------------
 
-The PLL must be in reset whenever its divider or enable changes. The block enforces this: ``PLL_CONTROL`` takes a
-new enable or divider only while its ``pll_reset`` bit was 1 before the write.
+The PLL must be in reset whenever its divider or enable changes. The block enforces this, because ``PLL_CONTROL``
+takes a new enable or divider only while its ``pll_reset`` bit was 1 before the write.
 
 1. At power-on, hold ``presetn`` and ``rst_n`` low together for at least 20 ns with ``ref_clk`` and ``pclk``
    running. The overlap resets ``PLL_CONTROL`` to ``pll_reset`` 1, ``pll_enable`` 0 and ``pll_divider`` 11.
@@ -150,10 +151,12 @@ VSS       0 V      25 pads of 20 um on the core grid, one 16 um pad over the PLL
 VDDPLL    0.7 V    one 16 um pad over the PLL's own straps                          0.58%
 ========  =======  ===============================================================  ===========================
 
-Bump positions are in ``oga_top_pins.csv`` (edge ``bump``). The drop is limited to 2% per rail from the bumps,
-which the analysis holds at the nominal voltage. Any drop ahead of the bumps, in the package and the SoC's grid,
-comes on top of it. Within the 2%, the block leaves 0.54% on VDD, 0.23% on VSS and 1.42% on VDDPLL. The block's
-share of the 2% is 1.5% at the top and 0.5% in each partition.
+Bump positions are in ``oga_top_pins.csv`` (edge ``bump``). The analysis holds the bumps at the nominal voltage,
+and the drop from them is limited to 2% per rail. Any drop ahead of the bumps, in the package and the SoC's grid,
+comes on top of it.
+
+The block's share of the 2% is 1.5% at the top and 0.5% in each partition. Within the 2%, the block leaves 0.54% on
+VDD, 0.23% on VSS and 1.42% on VDDPLL.
 
 Views
 -----
@@ -213,8 +216,8 @@ The SDC bounds these wires to one ``pclk`` period and the lock wire to one core 
 ``tests/pll_views`` checks that every corner's view gives these pins the same arcs, and that each pin carries a
 path with slack on the routed top.
 
-The 27 ps setup uncertainty holds the PLL's period jitter as follows. A setup check launches on one edge and
-captures on the next, so a period shortened by jitter comes straight off the path's time.
+The 27 ps setup uncertainty includes the PLL's period jitter. A setup check launches on one edge and captures on
+the next, so a period shortened by jitter comes straight off the path's time.
 
 ==============================================================  ======
 item                                                            ps
@@ -224,20 +227,24 @@ variation of the clock tree                                     12
 setup uncertainty                                               27
 ==============================================================  ======
 
-The two terms are added rather than combined as a root sum of squares, which would give 19 ps, so the jitter is
-covered even where the tree variation is at its worst in the same cycle. The jitter is 1.7% of the period. A hold
-check compares one edge with itself, so jitter does not enter it. The views carry no jitter, and it enters timing
-only through this uncertainty. The forwarded clocks carry the same jitter to the DSP and the consumer.
+The two terms are added rather than combined as a root sum of squares, which would give 19 ps. The jitter is then
+covered even where the tree variation is at its worst in the same cycle. The jitter is 1.7% of the period.
+
+A hold check compares one edge with itself, so jitter does not enter it. The views carry no jitter, and it enters
+timing only through this uncertainty. Note that the forwarded clocks carry the same jitter to the DSP and the
+consumer.
 
 View and flat timing
 --------------------
 
 The top's sign-off times the partitions by their Liberty views. Flat timing (``tests/flat_sta``) reads every
 level's netlist and extraction together. The table gives the worst port paths of flat timing, with the committed
-constraints, and the same paths timed by views. Two sets of views are compared: those that ``top-eco-5`` was
-signed off with, written by the flow's abstract step, and the hand-off's, written from the same extraction as flat
-timing, which adds via resistance. All figures are from the hand-off on ``top-eco-5``, except the first views
-column, which is from the sign-off views.
+constraints, and the same paths timed by views.
+
+We compare two sets of views. The sign-off views are those that ``top-eco-5`` was signed off with, written by the
+flow's abstract step. The hand-off views are written from the same extraction as flat timing, which adds via
+resistance. All figures are from the hand-off on ``top-eco-5``, except the first views column, which is from the
+sign-off views.
 
 =================  =========================================  ================  ================  ======
 check              path                                       sign-off views    hand-off views    flat
@@ -254,13 +261,14 @@ shift, FF, hold    ``detection_data[21]`` to the front        no path           
 
 The views give a partition's pin only the capacitance of the first cell inside, and are written in functional
 mode, so the test modes do not time a path that ends inside a partition's input. The hand-off's views come much
-closer to flat timing than the sign-off views, and with them the top misses setup at SS by up to 113 ps, so the
-SoC should time the block with the hand-off's views or flat.
+closer to flat timing than the sign-off views, and with them the top misses setup at SS by up to 113 ps. The SoC
+should therefore time the block with the hand-off's views or flat.
 
 The views have since been written from extraction read back into the timer, without the SDC's driving cells and
-output loads, one corner a session, and now with the partitions' derates carried into them. On ``top-eco-13``,
-with the views of ``tile-eco-4`` and ``frontend-eco-7``, flat timing (``tests/flat_sta``) sets the worst partition
-pins of each corner against the views, in ps:
+output loads. Each corner is written by a separate run, and the partitions' derates are now carried into the views.
+
+On ``top-eco-13``, with the views of ``tile-eco-4`` and ``frontend-eco-7``, flat timing (``tests/flat_sta``) sets
+the worst partition pins of each corner against the views, in ps:
 
 ======  ======================================  ==========  ==========  ==========  ==========
 corner  pin                                     view setup  flat setup  view hold   flat hold
@@ -274,16 +282,18 @@ FF      ``u_frontend/command_valid[2]``         700.9       707.9       14.8    
 FF      ``u_frontend/detection_data[10]``       312.2       310.0       32.5        32.4
 ======  ======================================  ==========  ==========  ==========  ==========
 
-The views agree with flat timing within about 4 ps at these pins, and read hold slightly worse at the outputs.
-On ``top-eco-13`` flat timing missed at two places: ``detection_valid`` (setup -5.6 ps at SS, test-mode hold
--3.5 ps at FF), and ``u_tile3``'s ``command_range[2]`` pin, which the distribution bus reached with 746 ps of slew
-while the views assumed a sharp edge.
+The views agree with flat timing within 7 ps at these pins, and read hold slightly worse at the outputs.
+
+On ``top-eco-13`` flat timing missed at two places. The first was ``detection_valid``, with setup at -5.6 ps at SS
+and test-mode hold at -3.5 ps at FF. The second was the ``command_range[2]`` pin of ``u_tile3``, which the
+distribution bus reached with 746 ps of slew while the views assumed a sharp edge.
 
 Two changes followed. The front end's budgets for ``detection_valid`` are now 55% of the period at most and
 -20 ps at least, and the front end's ECO met them (``frontend-eco-8``). The views give each data input a maximum
-transition of 320 ps and time its setup check over the transition at the pin. On ``top-eco-14``, the top's ECO
-on these views, flat timing meets every mode at both corners: setup +20.7 ps at SS, hold +4.8 ps at FF. At the
-valid, in ps:
+transition of 320 ps and time its setup check over the transition at the pin.
+
+On ``top-eco-14``, the top's ECO on these views, flat timing meets every mode at both corners, with setup at
++20.7 ps at SS and hold at +4.8 ps at FF. The figures at ``detection_valid`` are, in ps:
 
 ======  ======================================  ==========  ==========  ==========  ==========
 corner  pin                                     view setup  flat setup  view hold   flat hold
@@ -298,7 +308,7 @@ sign-off was not completed, and the hand-off views have not yet been built from 
 Scan
 ----
 
-The block has 16 scan chains, each within one clock domain. The test modes need no PLL: with ``test_mode`` high
+The block has 16 scan chains, each within one clock domain. The test modes need no PLL. With ``test_mode`` high,
 the clock mux selects ``ref_clk``, the PLL is held in reset, and ``rst_n`` and ``presetn`` drive the resets
 straight through the synchronizers. Shift and capture run every clock at 100 MHz (10 ns).
 
@@ -371,11 +381,9 @@ Each chain's pins sit next to the partition that it serves. Positions are the pi
 Open items
 ----------
 
-These items are open.
-
-* The top (``top-eco-16``) and its ``readout_last`` ECO (``top-eco-functional-16``) are signed off, the ECO with
-  the front end's timing-ECO views inside. The front end's functional ECO is signed off on its own. The top's
-  functional sign-off with it inside has passed every check but DRC, which has not run on that GDS.
+* The top (``top-eco-16``) and its ``readout_last`` ECO (``top-eco-functional-16``) are signed off. That ECO was
+  signed off with the front end's timing-ECO views inside. The front end's functional ECO is signed off on its
+  own. The top's functional sign-off with it inside has passed every check but DRC, which has not run on that GDS.
 * The hand-off views and the tables of these notes come from ``top-eco-13`` and ``top-eco-14``. ``make handoff``
   has not yet been run on ``top-eco-16`` and the functional ECOs.
 * ``STATUS.velocity_busy`` always reads 0 in the frozen RTL. The front end's functional ECO makes it show
