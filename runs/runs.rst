@@ -67,7 +67,9 @@ top-eco-functional-16      sign-off    +8.3      0          +8.5        0       
 frontend-eco-functional-1  ECO route   -         -          -           -           -           stopped twice, DRT-1231
 frontend-eco-functional-2  sign-off    +20.7     0          +5.7        0           0           PASS, velocity_busy ECO
 top-eco-functional-16      sign-off    +8.8      0          +8.5        0           not run     no DRC, front end's ECO inside
+top-eco-functional-16      DRC         -         -          -           -           0           DRC alone, re-merged GDS, PASS
 =========================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
-Records: ``trial-synthesis.rst``, ``tile-placement.rst``, ``frontend-placement.rst``, ``top-placement.rst``,
-``clock-tree.rst``, ``partition-routing.rst``, ``top-routing.rst``, ``frontend-scan-order.rst``, ``closure.rst``.
+The records are Trial synthesis of every level, Tile placement, Front-end placement, Top placement, Partition clock
+trees, Partition routing and ECO, Top clock tree and routing, Front-end scan order, and Closure of the first full
+pass.
