@@ -116,18 +116,27 @@ proc view_ocv::apply {lib_file top_sdc} {
 }
 
 # The named scalar tables of a timing group become tables over the constrained pin's transition: the scalar
-# plus the margin at each transition.
+# plus the margin at each transition. A check may hold one edge only, as the top's APB and reset inputs do, so a
+# missing table is passed over, and a check with none of them fails.
 proc view_ocv::transition_tables {group tables margins} {
   set index [join [lmap t $view_ocv::transitions {format %.5f $t}] ", "]
+  set found 0
   foreach table $tables {
     set pattern "${table}\\(scalar\\)\\s*\\x7b\\s*values\\(\"(\[^\"\]*)\"\\);\\s*\\x7d"
     if {![regexp -indices $pattern $group whole value_range]} {
-      utl::error FLW 968 "A setup check of the view has no scalar $table."
+      if {[regexp "${table}\\(" $group]} {
+        utl::error FLW 968 "A setup check of the view has a $table that is not scalar."
+      }
+      continue
     }
+    incr found
     set value [string trim [string range $group {*}$value_range]]
     set values [join [lmap margin $margins {format %.5f [expr {$value + $margin}]}] ", "]
     set replacement "${table}(view_ocv_transition) \x7b\n          index_1(\"$index\");\n          values(\"$values\");\n        \x7d"
     set group [string replace $group {*}$whole $replacement]
+  }
+  if {!$found} {
+    utl::error FLW 968 "A setup check of the view has none of the scalar tables $tables."
   }
   return $group
 }
