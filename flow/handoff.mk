@@ -269,6 +269,12 @@ $(handoff_flat_dir)/figures.txt: $(handoff_flat_netlists) $(foreach level,$(hand
 handoff_power_root := $(handoff_work)/power_root
 handoff_power_sources := rtl tb models views constraints tests flow
 
+# The bench's reference is the RTL that the netlists implement. With both functional ECOs inside (the default
+# variants) that is the patched copy, and the bench is told of the front end's patch, or the two runs print
+# different windows. A hand-off of the timing-ECO databases sets HANDOFF_POWER_RTL=rtl and no plusargs.
+HANDOFF_POWER_RTL ?= build/eco/rtl
+HANDOFF_POWER_PLUSARGS ?= +eco_velocity_busy
+
 $(handoff_out)/power/power.txt: $(handoff_flat_netlists) $(foreach level,$(handoff_levels),$(handoff_work)/$(level).spef)
 	rm -rf $(handoff_power_root)
 	mkdir -p $(@D) $(handoff_power_root)
@@ -278,7 +284,11 @@ $(handoff_out)/power/power.txt: $(handoff_flat_netlists) $(foreach level,$(hando
 	  ln -s $(handoff_out)/$$level/$$level.v $(handoff_power_root)/build/$$level/results/asap7/$$level/eco/6_final.v && \
 	  ln -s $(handoff_work)/$$level.spef $(handoff_power_root)/build/$$level/results/asap7/$$level/eco/6_final.spef || exit 1; \
 	done
-	cd $(handoff_power_root) && tests/power/run.sh --out $(handoff_work)/power >$(@D)/run.log 2>&1; echo "exit $$?" >>$(@D)/run.log
+	$(if $(filter build/eco/rtl,$(HANDOFF_POWER_RTL)),$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) eco-rtl)
+	@$(call handoff_need,$(HANDOFF_ROOT)/$(HANDOFF_POWER_RTL)/oga_top.sv)
+	cd $(handoff_power_root) && tests/power/run.sh --out $(handoff_work)/power \
+	  --rtl $(HANDOFF_ROOT)/$(HANDOFF_POWER_RTL) --plusargs "$(HANDOFF_POWER_PLUSARGS)" >$(@D)/run.log 2>&1; \
+	  echo "exit $$?" >>$(@D)/run.log
 	for name in idle_mw workload_mw idle_share_pct; do \
 	  grep -q "^FIGURE $$name " $(@D)/run.log || { echo "handoff: no $$name in $(@D)/run.log"; exit 1; }; \
 	done
