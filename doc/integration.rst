@@ -9,8 +9,9 @@ and the function in the Dolerite-OGA specification.
 Unless stated otherwise, figures come from run ``top-eco-5`` (the top after its fifth ECO, with ``tile-eco-3`` and
 ``frontend-eco-5``). The sections on the views and the open items come from ``top-eco-13`` and its functional
 ECO (``top-eco-functional``), with ``tile-eco-4`` and ``frontend-eco-7``, and from ``make handoff`` on those
-databases. The section on view and flat timing ends with ``top-eco-14``, with ``tile-eco-4`` and
-``frontend-eco-8``.
+databases. The section on view and flat timing ends with ``make handoff`` on the final databases of the
+clean-checkout run: ``top-eco-functional-16`` with ``tile-eco-5`` and the front end's functional ECO
+(``frontend-eco-functional-2``).
 
 Deliverables
 ------------
@@ -305,6 +306,27 @@ FF      ``u_frontend/detection_valid``          -           -           19.6    
 The views come within about 1 to 6 ps of flat timing at the worst pins of ``top-eco-14``. That run's own
 sign-off was not completed, and the hand-off views have not yet been built from it.
 
+``make handoff`` at commit 19da3bf on the final databases of the clean-checkout run, with both functional ECOs
+inside, built all 49 files. Flat timing meets every mode at both corners, with setup at +11.9 ps at SS and hold at
++5.6 ps at FF, and idle standard-cell power is 6.66% of the workload's (1.70 against 25.57 mW at TT). The worst
+partition pins of each corner read, in ps:
+
+======  ==========================================  ==========  ==========  ==========  ==========
+corner  pin                                         view setup  flat setup  view hold   flat hold
+======  ==========================================  ==========  ==========  ==========  ==========
+SS      ``u_frontend/detection_valid``              8.7         11.9        103.9       107.9
+SS      ``u_frontend/frame_readout_start``          51.1        44.0        206.9       187.9
+SS      ``u_frontend/scan_out[2]``                  58.6        52.5        553.0       557.6
+SS      ``u_frontend/scan_out[6]``                  647.6       643.0       46.1        49.5
+FF      ``u_frontend/constant_logodds_min[7]``      744.2       740.9       12.9        16.1
+FF      ``u_frontend/constant_miss_decrement[4]``   745.5       744.5       13.8        14.6
+FF      ``u_frontend/detection_valid``              256.2       256.2       17.4        19.2
+======  ==========================================  ==========  ==========  ==========  ==========
+
+At these pins the views read setup up to 7.1 ps better than flat timing (``frame_readout_start`` at SS), and hold
+up to 19 ps better at a pin with 188 ps to spare. The SoC should keep about 8 ps of margin on setup at a partition
+pin when it times with the views, or time the block flat.
+
 Scan
 ----
 
@@ -383,9 +405,10 @@ Open items
 
 * The top (``top-eco-16``) and its ``readout_last`` ECO (``top-eco-functional-16``) are signed off. That ECO was
   signed off with the front end's timing-ECO views inside. The front end's functional ECO is signed off on its
-  own. The top's functional sign-off with it inside has passed every check but DRC, which has not run on that GDS.
-* The hand-off views and the tables of these notes come from ``top-eco-13`` and ``top-eco-14``. ``make handoff``
-  has not yet been run on ``top-eco-16`` and the functional ECOs.
+  own. With it inside, the top's functional configuration has passed every check on the same databases, but in
+  three runs (DRC and ``levels`` alone), not in one whole run.
+* Most tables of these notes come from ``top-eco-13`` and ``top-eco-14``. Only the last table of View and flat
+  timing comes from the hand-off of the final databases.
 * ``STATUS.velocity_busy`` always reads 0 in the frozen RTL. The front end's functional ECO makes it show
   the velocity computation (Dolerite-OGA interface, section Commit and apply), and its views and GDS are those of
   that ECO. Software written for the frozen behaviour, which waited for the commit's write to complete, must poll
