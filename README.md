@@ -14,51 +14,42 @@ edge next to the partition that it serves (run `top-eco-functional-16`, the func
 
 ## Status
 
-A `make signoff` from a clean checkout has run through every level in one build folder. It began at commit
-e977730 with the folder empty, went on at commit 5424a4e, and was finished at commit 41cf24e with
-`tests/signoff.sh --resume`, which keeps the steps that passed (Closure of the first full pass, sections The
+The block is not yet released. A `make signoff` from a clean checkout of commit c3bbd32, with the build folder
+empty, began at 14:52 on 2026-12-25 and is the release run. It takes about twelve hours, more than a working day,
+so it goes on with `tests/signoff.sh --resume` at the same commit, which keeps the steps that passed and each
+finished ECO round. When this status was written, both partitions were routed, the tile's ECO and the front end's
+first ECO round were running, and the top was being routed. Its first ECO figures equal those of the earlier
+clean-checkout run (Closure of the first full pass, section Release run).
+
+The figures below come from the earlier clean-checkout run. It began at commit e977730 with the build folder empty
+and was finished at commit 41cf24e with `tests/signoff.sh --resume` (Closure of the first full pass, sections The
 clean-checkout run and Third pass of the clean-checkout run). In it:
 
 - `oga_tile` (`tile-eco-5`) ends SIGNOFF PASS, with setup +18.3 ps and hold +5.6 ps.
-- `oga_frontend` (`frontend-eco-9`) ends SIGNOFF PASS, with setup +18.0 ps and hold +5.4 ps, once its record
-  carried this layout's figures.
-- `oga_top` (`top-eco-16`) passes every check but the record, with setup +8.5 ps at SS and hold +9.1 ps at FF.
-  The record's cell area and wire length came from the layout of `top-eco-13`. Run again with `--record` on the
-  same database, it ends SIGNOFF PASS with 29 checks passed, and `runs/signoff.csv` carries the new figures.
-- Flat timing across the levels meets every mode at both corners (setup +12.3 ps at SS, hold +5.6 ps at FF), and
-  the scan shift simulation, the four-state reset simulation, the PLL view check, the latency test and the
-  idle-power check pass. The targets check failed once in the run, because it read the top's sign-off report while
-  the `--record` run was writing it, and passed when run again after that run.
-- The functional ECO of `readout_last` was made on `top-eco-16` (`top-eco-functional-16`). Its whole sign-off,
-  run again with `--record` after the clean-checkout run at commit 8db42d5, ends SIGNOFF PASS with 31 checks
-  passed, setup +8.3 ps and hold +8.5 ps (Closure of the first full pass, section The functional ECOs on the clean
-  run's databases). It read the front end's timing-ECO views and GDS, since the front end's own functional ECO
-  did not yet exist.
+- `oga_frontend` (`frontend-eco-9`) ends SIGNOFF PASS, with setup +18.0 ps and hold +5.4 ps.
+- `oga_top` (`top-eco-16`) ends SIGNOFF PASS with `--record` (29 checks), with setup +8.5 ps at SS and hold
+  +9.1 ps at FF.
+- Flat timing across the levels meets every mode at both corners (setup +12.3 ps at SS, hold +5.6 ps at FF). The
+  scan shift simulation, the four-state reset simulation, the PLL view check, the latency test, the targets check
+  and the idle-power check pass.
+- The functional ECO of `readout_last` (`top-eco-functional-16`) ends SIGNOFF PASS with 31 checks, setup +8.3 ps
+  and hold +8.5 ps, with the front end's timing-ECO views inside.
+- The front end's functional ECO (`frontend-eco-functional-2`), which settles `STATUS.velocity_busy`, ends
+  SIGNOFF PASS with 28 checks, setup +20.7 ps and hold +5.7 ps. Its planted fault was added after that run and
+  passes sign-off's faults check alone.
+- With that front end inside, the top's functional configuration passed every check on these databases, but in
+  three runs rather than one (all but DRC, then `levels`, then DRC alone on the re-merged GDS).
+- `make handoff` on these databases with both functional ECOs inside builds all 49 files. Flat timing meets every
+  mode at both corners (+11.9 ps setup at SS, +5.6 ps hold at FF), and idle power is 6.66% of the workload's.
 
-`STATUS.velocity_busy` is settled by the front end's functional ECO (`frontend-eco-functional-2`, on
-`frontend-eco-9`). The patch in `eco/frontend/` answers the commit's write at once and shows the 36-cycle velocity
-computation in `STATUS` bit 2, and the interface (section Commit and apply) states it. The ECO adds an AND2 and a
-NAND2, moves six pins and removes one gate, and routes the front end again. Its sign-off
-(`signoff/oga_frontend_eco.toml`) ends SIGNOFF PASS with 28 checks passed, setup +20.7 ps and hold +5.7 ps,
-equivalence against the patched RTL, the frozen layout, DRC, LVS, the status bench and 29 of 30 mutants among
-them. The top's functional sign-off with this front end inside passes every check but DRC,
-which has not run on its re-merged GDS (setup +8.8 ps, hold +8.5 ps, LVS, equivalence, bench and the planted
-fault among them; `levels` passed in a run of its own once the front end's `[[macro]]` named its ECO's report).
+The functional ECOs, their sign-offs and the hand-off ran on that run's databases with the scripts of commits
+76a74f8 (the top's ECO), 64e273c (the front end's ECO), 555bdfb (the top's functional sign-off and DRC) and
+19da3bf (the hand-off). The run table (`runs/runs.rst`) names the run behind every figure.
 
-The front end's `detection_valid` had missed hold at the top on this run's databases (-15.7 ps at FF), with
-67.8 ps of setup to spare. The ECO's new hold ladder closed it with two buffers beside the pin (Closure of the
-first full pass, section The valid on the clean run's databases). The block is not released: the top's functional
-sign-off with the front end's functional ECO inside has not run DRC, no single `make signoff` has yet run every
-step from an empty build folder at one commit, and the tile's control mutant bar is met only with its access
-bench, which a release run does not count. A new clean-checkout run, with both functional ECOs in
-`make signoff`, began at commit 2729822 in an empty build folder and had just started when this status was
-written.
-
-Figures come from the runs named in `runs/runs.rst`, all of the clean-checkout run: `tile-eco-5` and
-`frontend-eco-9` on the sources of commit 5424a4e, `top-eco-16` and `flat-sta-16` on those of commit 41cf24e,
-and `top-eco-functional-16` on its script as fixed in commit 76a74f8. The front end's functional ECO
-(`frontend-eco-functional-2`) and the later sign-offs of `top-eco-functional-16` ran on that run's databases at
-commits 64e273c and 555bdfb.
+`STATUS.velocity_busy` is settled by the front end's functional ECO. The patch in `eco/frontend/` answers the
+commit's write at once and shows the 36-cycle velocity computation in `STATUS` bit 2, as the interface states
+(section Commit and apply). The ECO adds an AND2 and a NAND2, moves six pins, removes one gate and routes the
+front end again.
 
 RTL is frozen at every level from commit c13fba9. Later changes to the frozen design go in as an ECO, as the
 requirements' section on sign-off describes.
@@ -95,15 +86,11 @@ first full pass, section Front-end mutants). The four-state reset simulation fin
 The pending list (`signoff/pending`) holds the one sign-off item that is open on the latest databases. The rest
 are open work.
 
-- The top's functional sign-off with the front end's functional ECO inside has not run DRC. Every other check
-  passes on it (Closure of the first full pass, section The functional ECOs on the clean run's databases), so
-  this top has no whole SIGNOFF PASS yet.
 - The front end's functional ECO changes only the cells that its patch needs, but routes every signal wire of the
   front end again. Kept, the unchanged wires twice stopped the router with DRT-1231 about an hour in. Its
   placement, ports and clock tree are held by its `[frozen]` table, and its wires are not.
 - `STATUS.velocity_busy` never reads 1 in the frozen design, which `make` still builds, and the front end's ECO
-  fixes it (`tests:eco_status` on the pending list, `tests/eco/status.sh`). The ECO has no planted fault of its
-  own.
+  fixes it (`tests:eco_status` on the pending list, `tests/eco/status.sh`).
 - The tile's control mutant bar is met only with the access bench. A release run counts the main bench alone,
   which catches 13 of 20 against 14. Three attempts are recorded (Partition routing and ECO): access counts per
   macro, runs from random start states, and 252 more runs of the main bench on the seven survivors.
@@ -117,12 +104,12 @@ are open work.
 - The ECO's port-register step on extracted wires (`ECO_PORT_WINDOW`) has not yet moved a register in any run.
 - Each ECO round routes its whole level again, about two hours a round in the front end, so the partition ECOs
   take most of a `make signoff`.
-- The own checks (flat timing, scan, targets, idle power) read the timing-ECO databases. The functional ECOs
-  add three gates and remove one, and their own sign-offs time them, but flat timing and idle power of the functional
-  databases come only from `make handoff`, which has not yet been run on them.
-- Release 1.0 is not made. It waits for one `make signoff` from an empty build folder with both functional ECOs,
-  the top's functional sign-off with the front end's functional ECO inside, and `signoff run --release` at every
-  level.
+- The own checks (flat timing, scan, targets, idle power) read the timing-ECO databases. Flat timing and idle
+  power of the functional databases come from `make handoff`, which is not part of `make signoff`.
+- At the worst partition pins, the views read setup up to 7.1 ps better than flat timing (`frame_readout_start`
+  at SS, integration notes, section View and flat timing).
+- Release 1.0 is not made. It waits for the release run to finish, `signoff run --release` at every level, and
+  `make handoff` on its databases. The tile's release bar is expected to fail on its control mutants (above).
 
 ## Documents
 
@@ -144,7 +131,7 @@ OpenROAD-flow-scripts.
 
     make ci                 # what CI runs: sign-off source checks, coverage and mutants, partitions placed, early sign-off
     make signoff            # every level rebuilt, routed, repaired by ECO and signed off whole, then the own checks
-    tests/signoff.sh --resume  # the same, keeping the steps that passed in an earlier run in this build folder
+    tests/signoff.sh --resume  # the same, keeping the steps and ECO rounds that finished earlier in this build folder
     make tile-finish        # any ORFS stage of a level: tile-place, frontend-cts, top-finish
     make tile-eco           # the ECO on a routed level, in rounds: tile-eco, frontend-eco, top-eco
     make top-eco-functional # the functional ECO on the routed top, from the patches in eco/
