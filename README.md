@@ -43,7 +43,7 @@ clean-checkout run and Third pass of the clean-checkout run). In it:
   mode at both corners (+11.9 ps setup at SS, +5.6 ps hold at FF), and idle power is 6.66% of the workload's.
 
 The functional ECOs, their sign-offs and the hand-off ran on that run's databases with the scripts of commits
-76a74f8 (the top's ECO), 64e273c (the front end's ECO), 555bdfb (the top's functional sign-off and DRC) and
+76a74f8 (the top's ECO), 64e273c (the front end's ECO), 555bdfb and 2729822 (the top's functional sign-off and DRC) and
 19da3bf (the hand-off). The run table (`runs/runs.rst`) names the run behind every figure.
 
 `STATUS.velocity_busy` is settled by the front end's functional ECO. The patch in `eco/frontend/` answers the
