@@ -69,6 +69,7 @@ frontend-eco-functional-2  sign-off    +20.7     0          +5.7        0       
 top-eco-functional-16      sign-off    +8.8      0          +8.5        0           not run     no DRC, front end's ECO inside
 top-eco-functional-16      DRC         -         -          -           -           0           DRC alone, re-merged GDS, PASS
 handoff-16                 hand-off    +11.9     0          +5.6        -           -           flat, both functional ECOs
+tile-eco-6                 sign-off    +18.3     0          +5.6        0           0           PASS, release run
 =========================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 The records are Trial synthesis of every level, Tile placement, Front-end placement, Top placement, Partition clock

@@ -17,9 +17,10 @@ edge next to the partition that it serves (run `top-eco-functional-16`, the func
 The block is not yet released. A `make signoff` from a clean checkout of commit c3bbd32, with the build folder
 empty, began at 14:52 on 2026-12-25 and is the release run. It takes about twelve hours, more than a working day,
 so it goes on with `tests/signoff.sh --resume` at the same commit, which keeps the steps that passed and each
-finished ECO round. When this status was written, both partitions were routed, the tile's ECO and the front end's
-first ECO round were running, and the top was being routed. Its first ECO figures equal those of the earlier
-clean-checkout run (Closure of the first full pass, section Release run).
+finished ECO round. When this status was written, the tile had been signed off in it (`tile-eco-6`, SIGNOFF PASS
+with 29 checks, setup +18.3 ps and hold +5.6 ps), the top had been routed against the partitions' routed views,
+and the front end's ECO had finished its first round and was in its second. Every ECO figure so far equals the
+earlier clean-checkout run's (Closure of the first full pass, section Release run).
 
 The figures below come from the earlier clean-checkout run. It began at commit e977730 with the build folder empty
 and was finished at commit 41cf24e with `tests/signoff.sh --resume` (Closure of the first full pass, sections The
