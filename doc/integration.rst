@@ -169,7 +169,9 @@ of the grid SRAM, it is an estimate.
   Liberty views, and are therefore estimates. They carry the APB interface, ``irq`` and ``scan_out[15]`` against
   ``pclk``, and the resets' setup to ``pclk``. They do not carry the detection and readout links, because
   ``clk_core`` starts inside the PLL, and their ``clk_out_west`` and ``clk_out_east`` arcs name the port itself
-  as the clock. The links must be timed with the SDC.
+  as the clock. OpenSTA reads each of these arcs as a loop and disables it (its ``report_edges`` on the SS view
+  of the hand-off on the earlier clean-checkout run's functional databases, with the view as a cell in a
+  one-instance netlist), so the view gives the forwarded clocks no timing. The links must be timed with the SDC.
 * The top's LEF abstract obstructs every layer that the block uses over its whole area. Its pins are the signal
   pins above and the M9 bump pads of VDD, VSS and VDDPLL.
 * The SDC of each mode is the block's own, as read on the final database with the tree built. Clocks are
@@ -415,3 +417,8 @@ Open items
   ``STATUS`` until bit 2 reads 0 before it sends a frame that needs the new set.
 * The PLL's timing figures, lock time and jitter are the project's estimates until the PLL's own views replace
   them.
+* ``scan_out[4]`` and ``scan_out[5]``, the ends of ``u_tile2``'s chains, sit on the south edge at x 150.5 and
+  150.8 um, at the tile's west end, while the tile's scan outputs are on its east edge at x 266.7 um. The other
+  tiles' scan outputs have their ports at the east end of their region (x 264.7 and 393.0 um). The pin placer
+  chose these places within the region that the floorplan gives the tile's four scan pins. Shift timing passes
+  with the longer wires, and the floorplan is unchanged.

@@ -109,6 +109,11 @@ are open work.
   power of the functional databases come from `make handoff`, which is not part of `make signoff`.
 - At the worst partition pins, the views read setup up to 7.1 ps better than flat timing (`frame_readout_start`
   at SS, integration notes, section View and flat timing).
+- `scan_out[4]` and `scan_out[5]` sit at the west end of `u_tile2`'s region of the south edge, about 116 um
+  west of the tile's scan outputs, since the floorplan gives each tile's four scan pins one region. Shift
+  timing passes with it (integration notes, section Open items).
+- The top's Liberty views carry `clk_out_west` and `clk_out_east` only as arcs from the port to itself, which
+  OpenSTA disables as loops. The links are timed with the SDC (integration notes, section Views).
 - Release 1.0 is not made. It waits for the release run to finish, `signoff run --release` at every level, and
   `make handoff` on its databases. The tile's release bar is expected to fail on its control mutants (above).
 
