@@ -70,6 +70,10 @@ top-eco-functional-16      sign-off    +8.8      0          +8.5        0       
 top-eco-functional-16      DRC         -         -          -           -           0           DRC alone, re-merged GDS, PASS
 handoff-16                 hand-off    +11.9     0          +5.6        -           -           flat, both functional ECOs
 tile-eco-6                 sign-off    +18.3     0          +5.6        0           0           PASS, release run
+frontend-eco-10            sign-off    +18.0     0          +5.4        0           0           PASS, release run
+top-eco-17                 sign-off    +8.5      0          +9.1        0           0           PASS, release run
+frontend-eco-functional-3  sign-off    +20.7     0          +5.7        0           0           PASS with fault, release run
+flat-sta-17                flat STA    +12.3     0          +5.6        -           -           PASS, every mode, both corners, release run
 =========================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 The records are Trial synthesis of every level, Tile placement, Front-end placement, Top placement, Partition clock

@@ -17,10 +17,19 @@ edge next to the partition that it serves (run `top-eco-functional-16`, the func
 The block is not yet released. A `make signoff` from a clean checkout of commit c3bbd32, with the build folder
 empty, began at 14:52 on 2026-12-25 and is the release run. It takes about twelve hours, more than a working day,
 so it goes on with `tests/signoff.sh --resume` at the same commit, which keeps the steps that passed and each
-finished ECO round. When this status was written, the tile had been signed off in it (`tile-eco-6`, SIGNOFF PASS
-with 29 checks, setup +18.3 ps and hold +5.6 ps), the top had been routed against the partitions' routed views,
-and the front end's ECO had finished its first round and was in its second. Every ECO figure so far equals the
-earlier clean-checkout run's (Closure of the first full pass, section Release run).
+finished ECO round. When this status was written (02:30 on 2026-12-26), these had ended in it, each with the same
+figures as the earlier clean-checkout run below (Closure of the first full pass, section Release run):
+
+- `oga_tile` (`tile-eco-6`): SIGNOFF PASS, 29 checks, setup +18.3 ps, hold +5.6 ps.
+- `oga_frontend` (`frontend-eco-10`): SIGNOFF PASS, 28 checks, setup +18.0 ps, hold +5.4 ps.
+- `oga_top` (`top-eco-17`): SIGNOFF PASS, 30 checks, setup +8.5 ps at SS, hold +9.1 ps at FF.
+- The front end's functional ECO (`frontend-eco-functional-3`): SIGNOFF PASS, 30 checks with its planted fault,
+  setup +20.7 ps, hold +5.7 ps.
+- Flat timing (`flat-sta-17`) meets every mode at both corners, setup +12.3 ps at SS and hold +5.6 ps at FF.
+- Both functional ECOs are built, and the scan shift, four-state reset and PLL view checks pass.
+
+The top's functional sign-off was in DRC, having passed 25 checks, and the targets check had begun. Idle power,
+latency and the status bench had not started. They run on the next `--resume`.
 
 The figures below come from the earlier clean-checkout run. It began at commit e977730 with the build folder empty
 and was finished at commit 41cf24e with `tests/signoff.sh --resume` (Closure of the first full pass, sections The
