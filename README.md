@@ -17,7 +17,7 @@ edge next to the partition that it serves (run `top-eco-functional-16`, the func
 The block is not yet released. A `make signoff` from a clean checkout of commit c3bbd32, with the build folder
 empty, began at 14:52 on 2026-12-25 and is the release run. It takes about twelve hours, more than a working day,
 so it goes on with `tests/signoff.sh --resume` at the same commit, which keeps the steps that passed and each
-finished ECO round. When this status was written (02:30 on 2026-12-26), these had ended in it, each with the same
+finished ECO round. When this status was written (02:25 on 2026-12-26), these had ended in it, each with the same
 figures as the earlier clean-checkout run below (Closure of the first full pass, section Release run):
 
 - `oga_tile` (`tile-eco-6`): SIGNOFF PASS, 29 checks, setup +18.3 ps, hold +5.6 ps.
