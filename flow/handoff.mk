@@ -247,11 +247,16 @@ handoff_flat_figures := $(foreach corner,slow fast,$(foreach mode,$(handoff_mode
 handoff_flat_dir := $(handoff_out)/flat_timing
 handoff_flat_netlists = $(foreach level,$(handoff_levels),$(handoff_out)/$(level)/$(level).v)
 
+handoff_flat_views = $(foreach level,oga_tile oga_frontend,$(foreach corner,ss ff,$(handoff_out)/$(level)/$(level)_$(corner).lib))
+
+# The views beside flat timing are the partition views handed off here.
 $(handoff_flat_dir)/figures.txt: $(handoff_flat_netlists) $(foreach level,$(handoff_levels),$(handoff_work)/$(level).spef) \
-    $(handoff_out)/oga_pll/oga_pll_ss.lib $(handoff_out)/oga_pll/oga_pll_ff.lib
-	rm -rf $(handoff_flat_dir)
-	mkdir -p $(handoff_flat_dir)
+    $(handoff_out)/oga_pll/oga_pll_ss.lib $(handoff_out)/oga_pll/oga_pll_ff.lib $(handoff_flat_views)
+	rm -rf $(handoff_flat_dir) $(handoff_work)/views
+	mkdir -p $(handoff_flat_dir) $(handoff_work)/views
+	ln -s $(handoff_flat_views) $(handoff_work)/views
 	cd $(HANDOFF_ROOT) && tests/flat_sta/run.sh --jobs $(HANDOFF_FLAT_JOBS) --out $(handoff_work)/flat_sta \
+	  --views $(handoff_work)/views \
 	  $(foreach level,$(handoff_levels),--netlist $(level)=$(handoff_out)/$(level)/$(level).v \
 	    --spef $(level)=$(handoff_work)/$(level).spef) >$(handoff_flat_dir)/run.log 2>&1; \
 	  echo "exit $$?" >>$(handoff_flat_dir)/run.log

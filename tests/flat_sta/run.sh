@@ -14,6 +14,7 @@ corners="slow fast"
 jobs=1
 out=build/flat_sta
 sdc_root=$root
+views=${ABSTRACT_DIR:-build/oga_top/abstract}
 self_test=0
 declare -A netlist spef odb
 for level in $levels; do
@@ -25,7 +26,8 @@ done
 
 usage() {
   echo "usage: $0 [--mode M]... [--corner slow|fast]... [--jobs N] [--out DIR] [--sdc-root DIR]"
-  echo "          [--netlist LEVEL=FILE]... [--odb LEVEL=FILE]... [--spef LEVEL=FILE]... [--self-test]"
+  echo "          [--netlist LEVEL=FILE]... [--odb LEVEL=FILE]... [--spef LEVEL=FILE]... [--views DIR]"
+  echo "          [--self-test]"
   exit 2
 }
 
@@ -49,6 +51,7 @@ while [ $# -gt 0 ]; do
     --netlist) override netlist "$2"; shift ;;
     --odb) override odb "$2"; shift ;;
     --spef) override spef "$2"; shift ;;
+    --views) views=$2; shift ;;
     --self-test) self_test=1 ;;
     *) usage ;;
   esac
@@ -102,7 +105,7 @@ for corner in $corners; do
   view=views/oga_pll_$([ "$corner" = slow ] && echo ss || echo ff).lib
   [ -s "$view" ] || problem "input: $view is missing"
 done
-abstract=${ABSTRACT_DIR:-build/oga_top/abstract}
+abstract=$(cd "$views" 2>/dev/null && pwd) || abstract=$root/$views
 for corner in $corners; do
   for level in oga_tile oga_frontend; do
     view=$abstract/${level}_$([ "$corner" = slow ] && echo ss || echo ff).lib
@@ -254,7 +257,7 @@ views_session() {
   mkdir -p "$folder"
   FLAT_VIEWS=1 FLAT_BOUNDARY=all FLAT_MODE=func FLAT_CORNER=$corner FLAT_OUT=$folder FLAT_ROOT=$sdc_root \
     FLAT_SDC=constraints/oga_top/func.sdc \
-    FLAT_LIBS="${libs[$corner]} $root/$abstract/oga_tile_$suffix.lib $root/$abstract/oga_frontend_$suffix.lib" \
+    FLAT_LIBS="${libs[$corner]} $abstract/oga_tile_$suffix.lib $abstract/oga_frontend_$suffix.lib" \
     FLAT_NETLIST_oga_top=${netlist[oga_top]} FLAT_SPEF_oga_top=${spef[oga_top]} \
     sta -no_init -no_splash -exit $here/flat.tcl >"$folder/sta.log" 2>&1
   echo $? >"$folder/status"
