@@ -6,12 +6,9 @@ end partition, four bank tiles, the readout merge, the APB registers and its own
 reference into the 1.1 GHz core clock. Ports and registers are described in the Dolerite-OGA interface document,
 and the function in the Dolerite-OGA specification.
 
-Unless stated otherwise, figures come from run ``top-eco-5`` (the top after its fifth ECO, with ``tile-eco-3`` and
-``frontend-eco-5``). The sections on the views and the open items come from ``top-eco-13`` and its functional
-ECO (``top-eco-functional``), with ``tile-eco-4`` and ``frontend-eco-7``, and from ``make handoff`` on those
-databases. The section on view and flat timing ends with ``make handoff`` on the final databases of the
-clean-checkout run: ``top-eco-functional-16`` with ``tile-eco-5`` and the front end's functional ECO
-(``frontend-eco-functional-2``).
+Unless a section names an earlier run, figures come from the release run of release 1.0: the top's functional
+ECO ``top-eco-functional-17`` with ``tile-eco-6`` and the front end's functional ECO
+(``frontend-eco-functional-3``), and ``make handoff`` on those databases (``handoff-17``).
 
 Deliverables
 ------------
@@ -77,16 +74,16 @@ since the core clock is made inside the block. The transition of ``ref_clk`` at 
 40 ps, and was 12.3 ps at SS and 6.5 ps at FF with the SDC's port driver. Uncertainty is 27 ps for setup and 8 ps
 for hold on every clock.
 
-The forwarded clocks leave their pins later than the core registers see the clock. Arrivals are from the PLL's
-output pin, early and late with the 5% derates (hand-off views on ``top-eco-5``), against the mean arrival at the
-port registers that sign-off measured:
+The forwarded clocks leave their pins later than the core registers see the clock. The table gives each arrival
+from the PLL's output pin as sign-off's timing of ``top-eco-functional-17`` reports it, midway between the early
+and the late arrival. The 5% derates move each figure by about 5% either way.
 
 ======  ===========================  ====================  ====================
 corner  mean port-register arrival   ``clk_out_west``      ``clk_out_east``
 ======  ===========================  ====================  ====================
-SS      657 ps                       790 to 893 ps         764 to 867 ps
-TT      486 ps                       591 to 668 ps         573 to 649 ps
-FF      391 ps                       480 to 542 ps         466 to 526 ps
+SS      649 ps                       831 ps                842 ps
+TT      482 ps                       633 ps                633 ps
+FF      388 ps                       520 ps                514 ps
 ======  ===========================  ====================  ====================
 
 Port budgets
@@ -113,8 +110,8 @@ reference register, whose arrival is the mean at that corner.
 Since the forwarded clocks arrive later than the mean, the partners gain or lose that difference:
 
 * The DSP launches later than the block's reference edge, so its clock-to-output, its wires and its own tree must
-  fit in 380 ps less the lateness of ``clk_out_west`` at its pin (up to 236 ps at SS). Hold at the block's inputs
-  gains the same amount.
+  fit in 380 ps less the lateness of ``clk_out_west`` at its pin (182 ps at SS, and about 42 ps more with the late
+  derate). Hold at the block's inputs gains the same amount.
 * The consumer captures later than the reference edge, which adds the lateness of ``clk_out_east`` to its setup
   share. The block promises only that its outputs change no earlier than the reference edge (min 0), so the
   consumer's hold must be met with that lateness and its own tree counted against it.
@@ -309,25 +306,34 @@ The views come within about 1 to 6 ps of flat timing at the worst pins of ``top-
 sign-off was not completed, and the hand-off views have not yet been built from it.
 
 ``make handoff`` at commit 19da3bf on the final databases of the clean-checkout run, with both functional ECOs
-inside, built all 49 files. Flat timing meets every mode at both corners, with setup at +11.9 ps at SS and hold at
-+5.6 ps at FF, and idle standard-cell power is 6.66% of the workload's (1.70 against 25.57 mW at TT). The worst
-partition pins of each corner read, in ps:
+inside, built all 49 files. There flat timing was set against the top's sign-off views, and those read setup up to
+7.1 ps better than flat timing (``frame_readout_start`` at SS).
+
+Since commit 93c1c07 the hand-off sets flat timing against the partition views that it hands off. On the release
+run's databases (``handoff-17``), flat timing meets every mode at both corners, with setup at +11.9 ps at SS and
+hold at +5.6 ps at FF, and idle standard-cell power is 6.66% of the workload's (1.70 against 25.57 mW at TT). The worst partition pins of each
+corner read, in ps:
 
 ======  ==========================================  ==========  ==========  ==========  ==========
 corner  pin                                         view setup  flat setup  view hold   flat hold
 ======  ==========================================  ==========  ==========  ==========  ==========
-SS      ``u_frontend/detection_valid``              8.7         11.9        103.9       107.9
-SS      ``u_frontend/frame_readout_start``          51.1        44.0        206.9       187.9
-SS      ``u_frontend/scan_out[2]``                  58.6        52.5        553.0       557.6
-SS      ``u_frontend/scan_out[6]``                  647.6       643.0       46.1        49.5
-FF      ``u_frontend/constant_logodds_min[7]``      744.2       740.9       12.9        16.1
-FF      ``u_frontend/constant_miss_decrement[4]``   745.5       744.5       13.8        14.6
-FF      ``u_frontend/detection_valid``              256.2       256.2       17.4        19.2
+SS      ``u_frontend/detection_valid``              9.3         11.9        105.4       107.9
+SS      ``u_frontend/frame_readout_start``          48.7        44.0        208.7       187.9
+SS      ``u_frontend/detection_data[1]``            51.8        54.4        141.2       142.6
+SS      ``u_tile1/rst_n``                           52.0        57.6        470.2       480.3
+SS      ``u_frontend/scan_out[2]``                  56.6        52.5        554.5       557.6
+SS      ``u_tile0/scan_out[1]``                     644.3       621.7       57.2        69.9
+SS      ``u_frontend/scan_out[6]``                  646.8       643.0       46.7        49.5
+FF      ``u_frontend/constant_logodds_min[7]``      746.3       740.9       11.2        16.1
+FF      ``u_frontend/constant_miss_decrement[4]``   747.4       744.5       12.1        14.6
+FF      ``u_frontend/detection_valid``              255.5       256.2       18.3        19.2
 ======  ==========================================  ==========  ==========  ==========  ==========
 
-At these pins the views read setup up to 7.1 ps better than flat timing (``frame_readout_start`` at SS), and hold
-up to 19 ps better at a pin with 188 ps to spare. The SoC should keep about 8 ps of margin on setup at a partition
-pin when it times with the views, or time the block flat.
+At pins within 60 ps of their limit the views read setup up to 4.7 ps better than flat timing
+(``frame_readout_start`` at SS, a partition output). At the tiles' scan outputs, which have over 600 ps to spare in
+the functional mode, they read it up to 22.6 ps better. Hold reads up to 20.8 ps better at a pin with 188 ps to
+spare, and worse everywhere else in the table. The SoC should keep about 8 ps of margin on setup at a partition pin
+when it times with the views, or time the block flat.
 
 Scan
 ----
@@ -344,21 +350,19 @@ shift      1                1                 all 10 ns
 capture    1                0                 all 10 ns
 =========  ===============  ================  ===================
 
-Chain lengths are those that ``tests/scan`` shifted through the final netlists. A chain marked inverting returns its
-data inverted at ``scan_out``, since ASAP7's scan flop has only an inverted output.
+Chain lengths are those that ``tests/scan`` shifted through the final netlists of the release run. A chain marked
+inverting returns its data inverted at ``scan_out``, since ASAP7's scan flop has only an inverted output.
 
 ==========  ==============================  ========  ===========
 chain       partition and clock             flops     inverting
 ==========  ==============================  ========  ===========
-0, 1        ``u_tile0``, clk_core           1,747     yes
-2, 3        ``u_tile1``, clk_core           1,747     yes
-4, 5        ``u_tile2``, clk_core           1,747     yes
-6           ``u_tile3``, clk_core           1,747     yes
-7           ``u_tile3``, clk_core           1,746     no
-8 to 11     ``u_frontend``, clk_core        1,745     yes
-12          ``u_frontend``, clk_core        1,744     no
-13          ``u_frontend``, clk_core        1,745     yes
-14          ``u_frontend``, clk_core        1,744     no
+0, 1        ``u_tile0``, clk_core           1,748     no
+2, 3        ``u_tile1``, clk_core           1,748     no
+4, 5        ``u_tile2``, clk_core           1,748     no
+6, 7        ``u_tile3``, clk_core           1,748     no
+8, 9        ``u_frontend``, clk_core        1,748     no
+10          ``u_frontend``, clk_core        1,716     no
+11 to 14    ``u_frontend``, clk_core        1,748     no
 15          top, pclk                       101       yes
 ==========  ==============================  ========  ===========
 
@@ -368,7 +372,7 @@ Each ``clk_core`` chain runs through its partition first and ends on flops of th
 Scan pins
 ~~~~~~~~~
 
-Each chain's pins sit next to the partition that it serves. Positions are the pins' west ends in ``top-eco-8``.
+Each chain's pins sit next to the partition that it serves. Positions are the pin centres in ``handoff-17``.
 
 .. list-table::
    :header-rows: 1
@@ -400,17 +404,17 @@ Each chain's pins sit next to the partition that it serves. Positions are the pi
    * - 15
      - top (``pclk`` flops)
      - south
-     - ``scan_in[15]`` at x 42.1, ``scan_out[15]`` at x 91.5
+     - ``scan_in[15]`` at x 42.2, ``scan_out[15]`` at x 91.5
 
 Open items
 ----------
 
-* The top (``top-eco-16``) and its ``readout_last`` ECO (``top-eco-functional-16``) are signed off. That ECO was
-  signed off with the front end's timing-ECO views inside. The front end's functional ECO is signed off on its
-  own. With it inside, the top's functional configuration has passed every check on the same databases, but in
-  three runs (DRC and ``levels`` alone), not in one whole run.
-* Most tables of these notes come from ``top-eco-13`` and ``top-eco-14``. Only the last table of View and flat
-  timing comes from the hand-off of the final databases.
+* In the release run every level and both functional ECOs end SIGNOFF PASS, and the top's functional ECO
+  (``top-eco-functional-17``) is signed off in one whole run with the front end's functional ECO inside. At a
+  release (``signoff run --release``) the tile misses its control mutant bar, 13 of 20 against 70%, so the block
+  is not signed off at a release. This concerns the tile's testbench, not its layout or timing.
+* The tables of View and flat timing before the last come from earlier runs, as each names. The PLL and supply
+  figures are the same in the release run.
 * ``STATUS.velocity_busy`` always reads 0 in the frozen RTL. The front end's functional ECO makes it show
   the velocity computation (Dolerite-OGA interface, section Commit and apply), and its views and GDS are those of
   that ECO. Software written for the frozen behaviour, which waited for the commit's write to complete, must poll

@@ -74,6 +74,13 @@ frontend-eco-10            sign-off    +18.0     0          +5.4        0       
 top-eco-17                 sign-off    +8.5      0          +9.1        0           0           PASS, release run
 frontend-eco-functional-3  sign-off    +20.7     0          +5.7        0           0           PASS with fault, release run
 flat-sta-17                flat STA    +12.3     0          +5.6        -           -           PASS, every mode, both corners, release run
+top-eco-functional-17      sign-off    +8.8      0          +8.5        0           0           PASS with fault, release run
+handoff-17                 hand-off    +11.9     0          +5.6        -           -           flat, both functional ECOs
+tile-eco-6                 release     +18.3     0          +5.6        0           0           FAIL, control mutants 13 of 20
+frontend-eco-10            release     +18.0     0          +5.4        0           0           PASS
+top-eco-17                 release     +8.5      0          +9.1        0           0           PASS
+frontend-eco-functional-3  release     +20.7     0          +5.7        0           0           PASS
+top-eco-functional-17      release     +8.8      0          +8.5        0           0           FAIL, levels on the tile's release
 =========================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 The records are Trial synthesis of every level, Tile placement, Front-end placement, Top placement, Partition clock

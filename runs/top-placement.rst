@@ -22,7 +22,7 @@ Runs
 between the front end and the tiles, wider than the 12 um channel limit. The front end was reshaped (see
 Front-end placement, Runs) and the top placed again.
 
-``top-place-2`` is the run that the figures below and the README's picture come from.
+``top-place-2`` is the run that the figures below come from.
 
 ======================  ================
 figure                  top-place-2

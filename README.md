@@ -10,100 +10,108 @@ nearest static hit and streams the grid out. It is built in ASAP7 at 1.1 GHz wit
 
 The routed top, 419 by 210 um: the front end and the PLL (south-west corner) in the west column, the four tiles,
 and the readout merge in the east column, under the M8 and M9 power mesh. Each chain's scan pins sit on the die
-edge next to the partition that it serves (run `top-eco-functional-16`, the functional ECO on `top-eco-16`).
+edge next to the partition that it serves (run `top-eco-functional-17` of the release run, with both functional
+ECOs inside).
 
-## Status
+## Release 1.0
 
-The block is not yet released. A `make signoff` from a clean checkout of commit c3bbd32, with the build folder
-empty, began at 14:52 on 2026-12-25 and is the release run. It takes about twelve hours, more than a working day,
-so it goes on with `tests/signoff.sh --resume` at the same commit, which keeps the steps that passed and each
-finished ECO round. When this status was written (02:25 on 2026-12-26), these had ended in it, each with the same
-figures as the earlier clean-checkout run below (Closure of the first full pass, section Release run):
+Release 1.0 (tag `v1.0`) comes from one `make signoff` from a clean checkout of commit c3bbd32 with an empty build
+folder, the release run. It began at 14:52 on 2026-12-25 and ran longer than a working day, so it went on twice
+with `tests/signoff.sh --resume` at the same commit and in the same build folder, keeping the steps that had
+passed and each finished ECO round. It ended at 03:56 on 2026-12-26 with every step passed:
 
-- `oga_tile` (`tile-eco-6`): SIGNOFF PASS, 29 checks, setup +18.3 ps, hold +5.6 ps.
-- `oga_frontend` (`frontend-eco-10`): SIGNOFF PASS, 28 checks, setup +18.0 ps, hold +5.4 ps.
-- `oga_top` (`top-eco-17`): SIGNOFF PASS, 30 checks, setup +8.5 ps at SS, hold +9.1 ps at FF.
-- The front end's functional ECO (`frontend-eco-functional-3`): SIGNOFF PASS, 30 checks with its planted fault,
-  setup +20.7 ps, hold +5.7 ps.
-- Flat timing (`flat-sta-17`) meets every mode at both corners, setup +12.3 ps at SS and hold +5.6 ps at FF.
-- Both functional ECOs are built, and the scan shift, four-state reset and PLL view checks pass.
+| level or check | run | result |
+|---|---|---|
+| `oga_tile` | `tile-eco-6` | SIGNOFF PASS, 29 checks |
+| `oga_frontend` | `frontend-eco-10` | SIGNOFF PASS, 28 checks |
+| `oga_top` | `top-eco-17` | SIGNOFF PASS, 30 checks |
+| front end's functional ECO (`signoff/oga_frontend_eco.toml`) | `frontend-eco-functional-3` | SIGNOFF PASS, 30 checks, with its planted fault |
+| top's functional ECO, front end's inside (`signoff/oga_top_eco.toml`) | `top-eco-functional-17` | SIGNOFF PASS, 32 checks, with its planted fault |
+| flat timing, scan shift, four-state reset, PLL views, targets, idle power, latency, status bench | `flat-sta-17` and the release run's own checks | pass |
 
-The top's functional sign-off was in DRC, having passed 25 checks, and the targets check had begun. Idle power,
-latency and the status bench had not started. They run on the next `--resume`.
+`signoff run --release` then ran on the same databases at every level:
 
-The figures below come from the earlier clean-checkout run. It began at commit e977730 with the build folder empty
-and was finished at commit 41cf24e with `tests/signoff.sh --resume` (Closure of the first full pass, sections The
-clean-checkout run and Third pass of the clean-checkout run). In it:
+| configuration | result |
+|---|---|
+| `oga_tile` | SIGNOFF FAIL on control mutants alone: 13 of 20 caught (65%) against the release bar of 70%. Every other check passed (28). |
+| `oga_frontend` | SIGNOFF PASS, 28 checks; mutants 28 of 30 in all logic and 20 of 20 in control |
+| `oga_top` | SIGNOFF PASS, 30 checks; mutants 29 of 30 and 16 of 20. Its `levels` check read the tile's `make signoff` report, because the top's run began before the tile's release run had ended. Run again alone (`--only levels`), it reads the tile's release report and fails on it. |
+| `oga_frontend_eco` | SIGNOFF PASS, 30 checks; mutants 29 of 30 and 20 of 20 |
+| `oga_top_eco` | SIGNOFF FAIL on `levels` alone, which read the tile's release report. Every other check passed (31); mutants 29 of 30 and 16 of 20. |
 
-- `oga_tile` (`tile-eco-5`) ends SIGNOFF PASS, with setup +18.3 ps and hold +5.6 ps.
-- `oga_frontend` (`frontend-eco-9`) ends SIGNOFF PASS, with setup +18.0 ps and hold +5.4 ps.
-- `oga_top` (`top-eco-16`) ends SIGNOFF PASS with `--record` (29 checks), with setup +8.5 ps at SS and hold
-  +9.1 ps at FF.
-- Flat timing across the levels meets every mode at both corners (setup +12.3 ps at SS, hold +5.6 ps at FF). The
-  scan shift simulation, the four-state reset simulation, the PLL view check, the latency test, the targets check
-  and the idle-power check pass.
-- The functional ECO of `readout_last` (`top-eco-functional-16`) ends SIGNOFF PASS with 31 checks, setup +8.3 ps
-  and hold +8.5 ps, with the front end's timing-ECO views inside.
-- The front end's functional ECO (`frontend-eco-functional-2`), which settles `STATUS.velocity_busy`, ends
-  SIGNOFF PASS with 28 checks, setup +20.7 ps and hold +5.7 ps. Its planted fault was added after that run and
-  passes sign-off's faults check alone.
-- With that front end inside, the top's functional configuration passed every check on these databases, but in
-  three runs rather than one (all but DRC, then `levels`, then DRC alone on the re-merged GDS).
-- `make handoff` on these databases with both functional ECOs inside builds all 49 files. Flat timing meets every
-  mode at both corners (+11.9 ps setup at SS, +5.6 ps hold at FF), and idle power is 6.66% of the workload's.
+So the block is not signed off at a release. The tile misses its control mutant bar, and the top's `levels` check
+follows the tile's verdict. The bar is a target that three recorded attempts have missed (Open items), and the
+release goes on from these databases, as the requirements' section Verification and sign-off allows.
 
-The functional ECOs, their sign-offs and the hand-off ran on that run's databases with the scripts of commits
-76a74f8 (the top's ECO), 64e273c (the front end's ECO), 555bdfb and 2729822 (the top's functional sign-off and DRC) and
-19da3bf (the hand-off). The run table (`runs/runs.rst`) names the run behind every figure.
+`make handoff` on the release run's databases, with both functional ECOs inside, built all 49 files (`handoff-17`,
+commit 93c1c07). Flat timing there meets every mode at both corners, with setup at +11.9 ps at SS and hold at
++5.6 ps at FF, and idle power is 6.66% of the workload's.
+
+The tag's commit differs from c3bbd32 in documents, records and the pending list, in `make handoff`
+(`flow/handoff.mk`), and in three scripts. `flow/view_ocv.tcl` now passes over a setup check that has one edge
+only, where it stopped before, and every partition view has both edges on each check. `tests/power/run.sh` and
+`tests/flat_sta/run.sh` gained options whose defaults keep the former behaviour. By reading of the diffs, none of
+these changes a step of `make signoff`, which was not run again at the tag. Flat timing and idle power, run again
+with the scripts of commit 93c1c07 on the release run's timing-ECO databases, give the same figures (all 78 of
+flat timing, and 1.7033 mW against 25.5997 mW, 6.65%).
 
 `STATUS.velocity_busy` is settled by the front end's functional ECO. The patch in `eco/frontend/` answers the
 commit's write at once and shows the 36-cycle velocity computation in `STATUS` bit 2, as the interface states
 (section Commit and apply). The ECO adds an AND2 and a NAND2, moves six pins, removes one gate and routes the
-front end again.
+front end again. The top's functional ECO keeps `readout_last` low while `readout_valid` is low, also across a
+core reset request with the last beat waiting.
 
 RTL is frozen at every level from commit c13fba9. Later changes to the frozen design go in as an ECO, as the
 requirements' section on sign-off describes.
 
+Every figure below comes from the release run.
+
 | target (requirements) | measured | run or test | state |
 |---|---|---|---|
-| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +18.3 ps; front end +18.0 ps; top +8.5 ps (at `detection_valid`); flat timing of the chip +12.3 ps | tile-eco-5, frontend-eco-9, top-eco-16, flat-sta-16 | met |
-| hold at FF, 8 ps | tile +5.6 ps; front end +5.4 ps; top +9.1 ps; flat timing of the chip +5.6 ps in every mode | same | met |
-| flat timing across the levels | func SS setup +12.3 ps, hold +15.4 ps; FF hold +5.6 ps in func, shift and capture | tests/flat_sta on top-eco-16 | met |
-| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; port registers within sign-off's 45.45 ps window of the mean (sign-off clocks check) | top-eco-16 | met |
+| main clock 1.1 GHz at SS, 5% OCV, 27 ps | tile +18.3 ps; front end +18.0 ps; top +8.5 ps (at `detection_valid`); functional ECOs +20.7 ps (front end) and +8.8 ps (top); flat timing of the chip +12.3 ps | tile-eco-6, frontend-eco-10, top-eco-17, frontend-eco-functional-3, top-eco-functional-17, flat-sta-17 | met |
+| hold at FF, 8 ps | tile +5.6 ps; front end +5.4 ps; top +9.1 ps; functional ECOs +5.7 ps and +8.5 ps; flat timing of the chip +5.6 ps in every mode | same | met |
+| flat timing across the levels | func SS setup +12.3 ps, hold +15.4 ps; FF hold +5.6 ps in func, shift and capture; with both functional ECOs inside, +11.9 ps and +5.6 ps | tests/flat_sta (flat-sta-17), make handoff (handoff-17) | met |
+| I/O 380 ps, 450 ps, 2.2 ns | constrained in every mode; port registers within 31.0 ps of the mean at SS, against sign-off's 45.45 ps window (sign-off clocks check) | top-eco-17 | met |
 | detection to kernel written at most 16 cycles | 12 cycles | tests/latency | met in RTL |
 | one detection every 2 cycles (goal at most 2.0) | 1.975 cycles per detection | bench run workload | met |
-| SLVT at most 35% of cells | tile 21.5%, front end 3.7%, top 9.9%, chip 15.6% (tile four times) | tests/targets on top-eco-16 | met |
-| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement, within the 3 points that the specification allows for placement's resizing (67.7% routed in the front end) | tests/targets on top-eco-16 | met |
-| channels at most 12 um | widest 10.01 um, six channels | tests/targets on top-eco-16 | met |
+| SLVT at most 35% of cells | tile 21.5%, front end 3.7%, top 9.9%, chip 15.6% (tile four times) | tests/targets | met |
+| utilization 54% tile, 60% front end | 54.3% and 61.3% at placement, within the 3 points that the specification allows for placement's resizing (67.7% routed in the front end) | tests/targets | met |
+| channels at most 12 um | widest 10.01 um, six channels | tests/targets | met |
 | partitions M1-M6, top M7, M8-M9 power | as built; every level routes clean (router check, DRC and LVS) | sign-off routing, drc, lvs | met |
-| static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.22% and 1.59% | sign-off ir, tests/targets on top-eco-16 | met |
-| PLL reference transition at most 40 ps | 12.3 ps at SS, 6.5 ps at FF | tests/targets on top-eco-16 | met |
-| idle power at most 15% of the workload's | 1.70 mW idle against 25.60 mW in the workload window, 6.65% (standard cells at TT, gate-level activity of the final netlists) | tests/power on top-eco-16 | met |
-| full scan | 16 chains at the top: 15 of 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail) and one pclk chain of 101, all shift with the traced length in 1,876 cycles; the front end's seven re-ordered chains shift alone in 1,720 | tests/scan on top-eco-16 | met |
+| static IR drop at most 2% per rail, levels added | top 1.13% VDD, 1.48% VSS, 0.58% VDDPLL; with the tile 1.46% and 1.77%, with the front end 1.22% and 1.59% | sign-off ir, tests/targets | met |
+| PLL reference transition at most 40 ps | 12.3 ps at SS, 6.5 ps at FF | tests/targets | met |
+| idle power at most 15% of the workload's | 1.70 mW idle against 25.60 mW in the workload window, 6.65% (standard cells at TT, gate-level activity of the final netlists); 6.66% with both functional ECOs inside | tests/power, make handoff | met |
+| full scan | 16 chains at the top: 15 of 1,716 to 1,748 flops (each partition chain, then the top's flops at its tail) and one pclk chain of 101, all shift with the traced length in 1,876 cycles; the front end's seven re-ordered chains shift alone in 1,720 | tests/scan | met |
 | die area goals | tile 11,175.6 um2 (at most 11,180), front end 11,929.8 (11,935), top 87,797 (87,800) | sign-off goals | met |
+| mutants at a release | tile control 13 of 20 (65%, bar 70%) with the main bench alone; 18 of 20 with the access bench in every other run | `signoff run --release` | missed |
 
+The own checks (flat timing, scan, targets, idle power, latency) ran on the timing-ECO databases of every level.
 Coverage is 100% of lines and branches at every level. The tile catches 18 of 20 control mutants with its access
 bench, which counts macro reads and writes against the reference model, and 13 of 20 with the main bench alone,
 which is what a release run counts. The main bench's runs from random start states catch none of the seven that
 it misses (Partition routing and ECO). The front end's mutant check had failed once in continuous integration at
 25 of 30 against 26. The edges test now sets window edges that catch three of those survivors, and the check
 caught 29 of 30 in its own run and 28 of 30 in the continuous-integration run of commit 584aa31 (Closure of the
-first full pass, section Front-end mutants). The four-state reset simulation finds no control output unknown after reset
-(tests/xprop), and its self-test sees a copy without the queue reset fail.
+first full pass, section Front-end mutants). The four-state reset simulation finds no control output unknown after
+reset (tests/xprop), and its self-test sees a copy without the queue reset fail.
 
 ## Open items
 
-The pending list (`signoff/pending`) holds the one sign-off item that is open on the latest databases. The rest
+The pending list (`signoff/pending`) holds the one miss that is left, the tile's mutant bar at a release. The rest
 are open work.
 
+- The tile's control mutant bar at a release is missed. With the main bench alone, which is what a release
+  counts, the tile catches 13 of 20 (65%) against 70%. The survivors change macro read enables and selects,
+  repeat a write of unchanged data or drop a write enable's reset, which the tile's ports do not show. Three
+  attempts are recorded (Partition routing and ECO): access counts per macro, which the sign-off bench may not
+  reach inside the design to make and which therefore run as an extra bench (18 of 20 with it), runs from random
+  start states, and 252 more runs of the main bench on the seven survivors. At a release the top's `levels`
+  check fails with the tile.
 - The front end's functional ECO changes only the cells that its patch needs, but routes every signal wire of the
   front end again. Kept, the unchanged wires twice stopped the router with DRT-1231 about an hour in. Its
   placement, ports and clock tree are held by its `[frozen]` table, and its wires are not.
-- `STATUS.velocity_busy` never reads 1 in the frozen design, which `make` still builds, and the front end's ECO
-  fixes it (`tests:eco_status` on the pending list, `tests/eco/status.sh`).
-- The tile's control mutant bar is met only with the access bench. A release run counts the main bench alone,
-  which catches 13 of 20 against 14. Three attempts are recorded (Partition routing and ECO): access counts per
-  macro, runs from random start states, and 252 more runs of the main bench on the seven survivors.
+- `STATUS.velocity_busy` never reads 1 in the frozen design, which `make` still builds. The front end's functional
+  ECO fixes it, and its sign-off runs the status bench (`tests/eco/status.sh`) with a planted fault.
 - The front end's mutant `frame_active = !awake` inverted survives. It keeps the front end's root clock gate
   open, and its only effect at the ports is one more cycle before the first detection after a reset, which the
   interface does not state.
@@ -113,18 +121,17 @@ are open work.
   to the top's tree and a new top layout.
 - The ECO's port-register step on extracted wires (`ECO_PORT_WINDOW`) has not yet moved a register in any run.
 - Each ECO round routes its whole level again, about two hours a round in the front end, so the partition ECOs
-  take most of a `make signoff`.
+  take most of a `make signoff`. The release run took 13 hours from start to end.
 - The own checks (flat timing, scan, targets, idle power) read the timing-ECO databases. Flat timing and idle
   power of the functional databases come from `make handoff`, which is not part of `make signoff`.
-- At the worst partition pins, the views read setup up to 7.1 ps better than flat timing (`frame_readout_start`
-  at SS, integration notes, section View and flat timing).
+- At the worst partition pins of the hand-off, the views read setup up to 4.7 ps better than flat timing at a
+  pin within 50 ps of its limit (`frame_readout_start` at SS), and up to 22.6 ps better at the tiles' scan
+  outputs, which have over 600 ps to spare (integration notes, section View and flat timing).
 - `scan_out[4]` and `scan_out[5]` sit at the west end of `u_tile2`'s region of the south edge, about 116 um
   west of the tile's scan outputs, since the floorplan gives each tile's four scan pins one region. Shift
   timing passes with it (integration notes, section Open items).
 - The top's Liberty views carry `clk_out_west` and `clk_out_east` only as arcs from the port to itself, which
   OpenSTA disables as loops. The links are timed with the SDC (integration notes, section Views).
-- Release 1.0 is not made. It waits for the release run to finish, `signoff run --release` at every level, and
-  `make handoff` on its databases. The tile's release bar is expected to fail on its control mutants (above).
 
 ## Documents
 
@@ -164,5 +171,11 @@ OpenROAD-flow-scripts.
 
 Build results go to `build/`, which is not part of the repository. `make signoff` routes the top against the
 partitions' routed views while their ECO runs, makes and signs off the front end's functional ECO beside the top,
-and signs off the top's functional ECO with the front end's inside. In the clean-checkout run of
-this pass, the partitions' layouts alone took three hours.
+and signs off the top's functional ECO with the front end's inside. In the release run, the partitions' layouts
+alone took 2 h 44 min, and the whole run 13 hours from start to end, with the breaks between working
+sessions.
+
+`make handoff` writes the views of the functional databases into `build/handoff`, one folder per level
+(`oga_top`, `oga_tile`, `oga_frontend`, `oga_pll`) with `flat_timing`, `power`, `SOURCES` (the commit and the
+databases' checksums) and `MANIFEST`. It reads the databases that `make signoff` leaves in `build/`, or those named
+by `HANDOFF_TOP_ODB`, `HANDOFF_TILE_ODB` and `HANDOFF_FRONTEND_ODB`. The integration notes list every file.
