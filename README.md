@@ -33,11 +33,11 @@ passed and each finished ECO round. It ended at 03:56 on 2026-12-26 with every s
 
 | configuration | result |
 |---|---|
-| `oga_tile` | SIGNOFF FAIL on control mutants alone: 13 of 20 caught (65%) against the release bar of 70%. Every other check passed (28). |
-| `oga_frontend` | SIGNOFF PASS, 28 checks; mutants 28 of 30 in all logic and 20 of 20 in control |
-| `oga_top` | SIGNOFF PASS, 30 checks; mutants 29 of 30 and 16 of 20. Its `levels` check read the tile's `make signoff` report, because the top's run began before the tile's release run had ended. Run again alone (`--only levels`), it reads the tile's release report and fails on it. |
-| `oga_frontend_eco` | SIGNOFF PASS, 30 checks; mutants 29 of 30 and 20 of 20 |
-| `oga_top_eco` | SIGNOFF FAIL on `levels` alone, which read the tile's release report. Every other check passed (31); mutants 29 of 30 and 16 of 20. |
+| `oga_tile` | SIGNOFF FAIL on control mutants alone, 13 of 20 caught (65%) against the release bar of 70%. Every other check passed (28). |
+| `oga_frontend` | SIGNOFF PASS, 28 checks, with mutants 28 of 30 in all logic and 20 of 20 in control |
+| `oga_top` | SIGNOFF PASS, 30 checks, with mutants 29 of 30 and 16 of 20. Its `levels` check read the tile's `make signoff` report, because the top's run began before the tile's release run had ended. Run again alone (`--only levels`), it reads the tile's release report and fails on it. |
+| `oga_frontend_eco` | SIGNOFF PASS, 30 checks, with mutants 29 of 30 and 20 of 20 |
+| `oga_top_eco` | SIGNOFF FAIL on `levels` alone, which read the tile's release report. Every other check passed (31), with mutants 29 of 30 and 16 of 20. |
 
 So the block is not signed off at a release. The tile misses its control mutant bar, and the top's `levels` check
 follows the tile's verdict. The bar is a target that three recorded attempts have missed (Open items), and the
