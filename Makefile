@@ -91,11 +91,6 @@ frontend-%:
 # TOP
 include flow/oga_top/top.mk
 
-# FUNCTIONAL ECO
-# The patches in eco/ on a copy of the RTL, and the ECO on the routed top: make top-eco-functional.
-include flow/eco_functional.mk
-include flow/eco_frontend.mk
-
 # HAND-OFF VIEWS
 # Every view that chip integration takes, from the final databases: make handoff (into build/handoff).
 include flow/handoff.mk

@@ -2,8 +2,9 @@ FRONTEND_ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 
 # PATCHED FRONT-END RTL
-# The front end's patches in eco/frontend go onto their own copy of the RTL, apart from the top's copy in
-# build/eco/rtl, so that each ECO is built and signed off against its own change alone.
+# This file runs only from a checkout of commit 0187575 (release 1.0), whose Makefile includes it and whose
+# rtl/ is still the frozen RTL. The front end's patches in eco/frontend go onto their own copy of the RTL, apart
+# from the top's copy in build/eco/rtl, so that each ECO is built and signed off against its own change alone.
 FRONTEND_ECO_RTL = $(FRONTEND_ECO_ROOT)/build/eco_frontend/rtl
 FRONTEND_ECO_PATCHES = $(sort $(wildcard $(FRONTEND_ECO_ROOT)/eco/frontend/*.patch))
 FRONTEND_ECO_RTL_STAMP = $(FRONTEND_ECO_RTL)/.patched

@@ -2,9 +2,10 @@ ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 
 # PATCHED RTL
-# The frozen RTL stays as it is in rtl/, so that make still rebuilds the frozen database. The patches in eco/
-# are applied to a copy, and a patch that does not apply cleanly stops the build. The top's copy takes the front
-# end's patches as well, since its bench runs the whole design that is handed off.
+# This file runs only from a checkout of commit 0187575 (release 1.0), whose Makefile includes it and whose
+# rtl/ is still the frozen RTL. The patches in eco/ are applied to a copy, and a patch that does not apply
+# cleanly stops the build. The top's copy takes the front end's patches as well, since its bench runs the whole
+# design that is handed off.
 ECO_RTL = $(ECO_ROOT)/build/eco/rtl
 ECO_PATCHES = $(sort $(wildcard $(ECO_ROOT)/eco/*.patch)) $(sort $(wildcard $(ECO_ROOT)/eco/frontend/*.patch))
 ECO_RTL_STAMP = $(ECO_RTL)/.patched

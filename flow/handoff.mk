@@ -3,16 +3,13 @@ HANDOFF_ROOT := $(abspath $(dir $(handoff_makefile))/..)
 FLOW_HOME ?= /opt/orfs/flow
 
 # DATABASES
-# The final top and front end are their functional ECOs' variants. Any database can be named on the command
-# line instead.
+# Every level's final database is its timing ECO's variant. Any database can be named on the command line instead.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_VARIANT ?= eco_functional
-HANDOFF_PARTITION_VARIANT ?= eco
-HANDOFF_FRONTEND_VARIANT ?= eco_functional
-HANDOFF_TOP_ODB ?= $(HANDOFF_ROOT)/build/oga_top/results/asap7/oga_top/$(HANDOFF_TOP_VARIANT)/6_final.odb
+HANDOFF_VARIANT ?= eco
+HANDOFF_TOP_ODB ?= $(HANDOFF_ROOT)/build/oga_top/results/asap7/oga_top/$(HANDOFF_VARIANT)/6_final.odb
 HANDOFF_TOP_GDS ?= $(dir $(HANDOFF_TOP_ODB))6_final.gds
-HANDOFF_TILE_ODB ?= $(HANDOFF_ROOT)/build/oga_tile/results/asap7/oga_tile/$(HANDOFF_PARTITION_VARIANT)/6_final.odb
-HANDOFF_FRONTEND_ODB ?= $(HANDOFF_ROOT)/build/oga_frontend/results/asap7/oga_frontend/$(HANDOFF_FRONTEND_VARIANT)/6_final.odb
+HANDOFF_TILE_ODB ?= $(HANDOFF_ROOT)/build/oga_tile/results/asap7/oga_tile/$(HANDOFF_VARIANT)/6_final.odb
+HANDOFF_FRONTEND_ODB ?= $(HANDOFF_ROOT)/build/oga_frontend/results/asap7/oga_frontend/$(HANDOFF_VARIANT)/6_final.odb
 
 # View sessions run side by side on one thread each, so HANDOFF_JOBS is the number of threads they use.
 HANDOFF_JOBS ?= 4
@@ -274,12 +271,6 @@ $(handoff_flat_dir)/figures.txt: $(handoff_flat_netlists) $(foreach level,$(hand
 handoff_power_root := $(handoff_work)/power_root
 handoff_power_sources := rtl tb models views constraints tests flow
 
-# The bench's reference is the RTL that the netlists implement. With both functional ECOs inside (the default
-# variants) that is the patched copy, and the bench is told of the front end's patch, or the two runs print
-# different windows. A hand-off of the timing-ECO databases sets HANDOFF_POWER_RTL=rtl and no plusargs.
-HANDOFF_POWER_RTL ?= build/eco/rtl
-HANDOFF_POWER_PLUSARGS ?= +eco_velocity_busy
-
 $(handoff_out)/power/power.txt: $(handoff_flat_netlists) $(foreach level,$(handoff_levels),$(handoff_work)/$(level).spef)
 	rm -rf $(handoff_power_root)
 	mkdir -p $(@D) $(handoff_power_root)
@@ -289,10 +280,7 @@ $(handoff_out)/power/power.txt: $(handoff_flat_netlists) $(foreach level,$(hando
 	  ln -s $(handoff_out)/$$level/$$level.v $(handoff_power_root)/build/$$level/results/asap7/$$level/eco/6_final.v && \
 	  ln -s $(handoff_work)/$$level.spef $(handoff_power_root)/build/$$level/results/asap7/$$level/eco/6_final.spef || exit 1; \
 	done
-	$(if $(filter build/eco/rtl,$(HANDOFF_POWER_RTL)),$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) eco-rtl)
-	@$(call handoff_need,$(HANDOFF_ROOT)/$(HANDOFF_POWER_RTL)/oga_top.sv)
-	cd $(handoff_power_root) && tests/power/run.sh --out $(handoff_work)/power \
-	  --rtl $(HANDOFF_ROOT)/$(HANDOFF_POWER_RTL) --plusargs "$(HANDOFF_POWER_PLUSARGS)" >$(@D)/run.log 2>&1; \
+	cd $(handoff_power_root) && tests/power/run.sh --out $(handoff_work)/power >$(@D)/run.log 2>&1; \
 	  echo "exit $$?" >>$(@D)/run.log
 	for name in idle_mw workload_mw idle_share_pct; do \
 	  grep -q "^FIGURE $$name " $(@D)/run.log || { echo "handoff: no $$name in $(@D)/run.log"; exit 1; }; \

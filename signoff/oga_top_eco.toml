@@ -1,3 +1,4 @@
+# Runs only from a checkout of commit 0187575 (release 1.0), whose rtl/ is the frozen RTL that this ECO patches.
 include = "signoff/oga_top.limits.toml"
 design = "eco/oga_top_eco.json"
 

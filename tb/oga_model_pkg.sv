@@ -235,8 +235,7 @@ package oga_model_pkg;
     int pending_vx;
     int pending_vy;
 
-    // Velocity computation after a commit's write, in the ECO'd front end only
-    bit eco_velocity_busy;
+    // Velocity computation after a commit's write
     bit computing;                 // commit pending may still be unset
     real velocity_end_early_ns;    // window of the edge that sets commit pending
     real velocity_end_late_ns;
@@ -279,7 +278,6 @@ package oga_model_pkg;
     function new();
       staged = new();
       active = new();
-      eco_velocity_busy = 0;
       core_period_ns = 10.0 / 11.0;
       access_early_ns = 0.0;
       access_late_ns = 0.0;
@@ -390,13 +388,9 @@ package oga_model_pkg;
       sensor_velocity(staged.speed, staged.yaw_rate, staged.mount_x, staged.mount_y, vx, vy);
       pending_vx = vx;
       pending_vy = vy;
-      if (eco_velocity_busy) begin
-        computing = 1;
-        velocity_end_early_ns = access_early_ns + VELOCITY_CYCLES * core_period_ns;
-        velocity_end_late_ns = access_late_ns + VELOCITY_CYCLES * core_period_ns;
-      end else begin
-        commit_pending = 1;
-      end
+      computing = 1;
+      velocity_end_early_ns = access_early_ns + VELOCITY_CYCLES * core_period_ns;
+      velocity_end_late_ns = access_late_ns + VELOCITY_CYCLES * core_period_ns;
       return 0;
     endfunction
 

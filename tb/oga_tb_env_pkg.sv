@@ -48,7 +48,6 @@ package oga_tb_env_pkg;
     oga_model model;
     int       error_count;
     bit       check_accesses;
-    bit       eco_velocity_busy;   // the commit's write completes before its velocity is computed
     int       busy_reads;          // STATUS reads that had to show velocity busy
 
     // RANDOM NUMBERS
@@ -458,12 +457,9 @@ package oga_tb_env_pkg;
       end
     endtask
 
-    // A frame that must use the committed set waits for the computation of the ECO'd front end to end
+    // A frame that must use the committed set waits for the velocity computation to end
     task wait_velocity();
       logic [31:0] data;
-      if (!eco_velocity_busy) begin
-        return;
-      end
       for (int tries = 0; tries < 20; tries++) begin
         check_status(data);
         if (data[2] === 1'b0) begin
@@ -699,12 +695,12 @@ package oga_tb_env_pkg;
       end
     endtask
 
-    // The ECO'd front end answers a commit at once, so its write completes while the velocity is computed
+    // A commit is answered at once, so its write completes while the velocity is computed
     task commit();
       bit locked;
       locked = model.computing || model.commit_pending;
       core_write(ADDR_CONTROL, 32'h2);
-      if (eco_velocity_busy && !locked && !apb_aborted && apb_done_ns >= model.velocity_end_early_ns) begin
+      if (!locked && !apb_aborted && apb_done_ns >= model.velocity_end_early_ns) begin
         report_error($sformatf("commit write completed at %0.1f ns, after its computation ended", apb_done_ns));
       end
     endtask
@@ -1218,12 +1214,10 @@ package oga_tb_env_pkg;
       run_frame_and_wait();
       check_counters();
 
-      // The ECO'd front end was still computing when that frame opened, so the set waits for an empty frame
-      if (eco_velocity_busy) begin
-        send_queue.push_back(empty_frame_end());
-        run_frame_and_wait();
-        check_counters();
-      end
+      // The velocity was still computed when that frame opened, so the set waits for an empty frame
+      send_queue.push_back(empty_frame_end());
+      run_frame_and_wait();
+      check_counters();
 
       // A set committed during a readout while words of the next frame wait in the queue
       readout_hold = 1'b1;
@@ -1278,7 +1272,7 @@ package oga_tb_env_pkg;
       check_counters();
 
       // Writes refused while a commit is computed or pending
-      // The access right after a commit falls inside the ECO'd front end's computation, and every later one finds
+      // The access right after a commit falls inside its velocity computation, and every later one finds
       // the commit pending.
       write_ego(120, 900, -150, 300, -200);
       commit();
@@ -1301,7 +1295,7 @@ package oga_tb_env_pkg;
       queue_random_frame(20, 70);
       run_frame_and_wait();
       check_counters();
-      if (eco_velocity_busy && busy_reads == 0) begin
+      if (busy_reads == 0) begin
         report_error("no STATUS read fell surely inside a commit's computation");
       end
     endtask
@@ -1756,8 +1750,6 @@ package oga_tb_env_pkg;
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
       check_accesses = $test$plusargs("macro_accesses");
-      eco_velocity_busy = $test$plusargs("eco_velocity_busy");
-      model.eco_velocity_busy = eco_velocity_busy;
       model.core_period_ns = ref_period_ns / 11.0;
       random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
       if (random_state == 0) begin

@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff-all
 mkdir -p "$out"
-rm -f "$out"/*.routed "$out"/*.repaired "$out"/*.functional "$out"/*.signed
+rm -f "$out"/*.routed "$out"/*.repaired "$out"/*.signed
 
 # A run takes longer than a working session. With --resume, a step that passed in an earlier run in this build
 # folder is kept, and so is each finished ECO round (ECO_RESUME in the Makefile), so use it only where no
@@ -56,17 +56,6 @@ partition() {
 partition tile 4 &
 partition frontend 8 &
 
-# FRONT END'S FUNCTIONAL ECO
-# On the front end's ECO database, beside the top. The top's functional sign-off takes its views and GDS.
-frontend_functional() {
-  run frontend-eco-synth make frontend-eco-synth
-  await frontend.repaired
-  passed frontend-eco && run frontend-eco-functional make frontend-eco-functional
-  touch "$out/frontend.functional"
-  passed frontend-eco-functional && run frontend-eco-signoff signoff run signoff/oga_frontend_eco.toml -j 8
-}
-frontend_functional &
-
 # TOP
 # The top is placed, given its tree and routed against views of the partitions' routed databases while their ECO
 # runs, which saves about an hour. Its own ECO and every sign-off use the views of the ECO databases.
@@ -83,46 +72,26 @@ await frontend.repaired
 run top-abstracts make top-abstracts
 run top-layout make top-finish "${base_views[@]}"
 run top-eco make top-eco "${eco_resume[@]}"
-{
-  run top-signoff signoff run signoff/oga_top.toml -j 8
-  touch "$out/top.signed"
-} &
+run top-signoff signoff run signoff/oga_top.toml -j 8
 
 # OWN CHECKS
-# They read the timing-ECO databases and the sign-off reports of every level, so they run once the three
-# sign-offs have ended, beside the functional ECOs.
-own_checks() {
-  await tile.signed
-  await frontend.signed
-  await top.signed
-  run scan make scan-check
-  run xprop make xprop-check
-  run pll make pll-check
-  run flat-sta make flat-sta
-  run targets make targets
-  run power make power-check
-  run latency tests/latency/run.sh
-}
-own_checks &
-
-# FUNCTIONAL ECO
-# Made beside the top's sign-off, from the same ECO database. Its synthesis reads the partitions' ECO views.
-run eco-synth make eco-synth
-run top-eco-functional make top-eco-functional
-await frontend.functional
-passed top-eco-functional && passed frontend-eco-functional &&
-  run top-eco-functional-gds make top-eco-functional-gds
-run top-abstracts-functional make top-abstracts-functional
-# It is the last long step, when little else runs, so it takes twelve cores.
-run top-eco-signoff signoff run signoff/oga_top_eco.toml -j 12
-run eco-bench tests/eco/run.sh build/eco/rtl
+# They read the timing-ECO databases and the sign-off reports of every level, so they wait for the partitions'
+# sign-offs as well.
+await tile.signed
+await frontend.signed
+run scan make scan-check
+run xprop make xprop-check
+run pll make pll-check
+run flat-sta make flat-sta
+run targets make targets
+run power make power-check
+run latency tests/latency/run.sh
 wait
 
 failed=""
 for step in tile-layout tile-eco tile-signoff frontend-layout frontend-eco frontend-signoff \
     top-base-abstracts top-route top-abstracts top-layout top-eco top-signoff \
-    frontend-eco-synth frontend-eco-functional frontend-eco-signoff \
-    eco-synth top-eco-functional top-eco-functional-gds top-abstracts-functional top-eco-signoff eco-bench scan xprop pll flat-sta targets power latency; do
+    scan xprop pll flat-sta targets power latency; do
   status=$(cat "$out/$step.status" 2>/dev/null || echo "not run")
   if [ "$status" = 0 ]; then
     echo "PASS $step"
@@ -131,7 +100,9 @@ for step in tile-layout tile-eco tile-signoff frontend-layout frontend-eco front
     failed="$failed $step"
   fi
 done
-grep -h '^SIGNOFF' "$out"/*-signoff.log 2>/dev/null
+for level in tile frontend top; do
+  grep -h '^SIGNOFF' "$out/$level-signoff.log" 2>/dev/null
+done
 if [ -n "$failed" ]; then
   echo "failed:$failed"
   exit 1

@@ -4,9 +4,6 @@ ABSTRACT_DIR ?= $(TOP_ROOT)/build/oga_top/abstract
 PLL_VIEW_DIR ?= $(TOP_ROOT)/views
 TOP_ABSTRACT_STAGE ?= 6_final
 TOP_ABSTRACT_VARIANT ?= eco
-# The functional ECO's views take the front end from its own functional ECO.
-TOP_ABSTRACT_VARIANT_oga_tile ?= $(TOP_ABSTRACT_VARIANT)
-TOP_ABSTRACT_VARIANT_oga_frontend ?= $(TOP_ABSTRACT_VARIANT)
 
 # The top runs on eight threads whatever the caller asks for, so that a run repeats exactly. DFFHQx4 has no scan twin.
 TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -51,11 +48,11 @@ top-abstracts: $(ABSTRACT_DIR)/oga_tile.lef $(ABSTRACT_DIR)/oga_frontend.lef
 
 # A pattern rule substitutes only the first % of each prerequisite, so each partition gets its rule by eval.
 define abstract_rule
-$(ABSTRACT_DIR)/$(1).lef: $(TOP_ROOT)/build/$(1)/results/asap7/$(1)/$(TOP_ABSTRACT_VARIANT_$(1))/$(TOP_ABSTRACT_STAGE).odb
+$(ABSTRACT_DIR)/$(1).lef: $(TOP_ROOT)/build/$(1)/results/asap7/$(1)/$(TOP_ABSTRACT_VARIANT)/$(TOP_ABSTRACT_STAGE).odb
 	for corner in tt ff ss; do \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile SHELL='/bin/bash -o pipefail' \
 	    DESIGN_CONFIG=$(TOP_ROOT)/flow/$(1)/config.mk \
-	    WORK_HOME=$(TOP_ROOT)/build/$(1) NUM_CORES=4 FLOW_VARIANT=$(TOP_ABSTRACT_VARIANT_$(1)) \
+	    WORK_HOME=$(TOP_ROOT)/build/$(1) NUM_CORES=4 FLOW_VARIANT=$(TOP_ABSTRACT_VARIANT) \
 	    LOG_DIR=$(ABSTRACT_DIR)/logs RUN_LOG_NAME_STEM=$(1)_$$$$corner \
 	    RUN_SCRIPT=$(TOP_ROOT)/flow/abstract.tcl ABSTRACT_CORNER=$$$$corner \
 	    ABSTRACT_STAGE=$(TOP_ABSTRACT_STAGE) ABSTRACT_DIR=$(ABSTRACT_DIR) run || exit 1; \
@@ -63,10 +60,3 @@ $(ABSTRACT_DIR)/$(1).lef: $(TOP_ROOT)/build/$(1)/results/asap7/$(1)/$(TOP_ABSTRA
 endef
 
 $(foreach partition,oga_tile oga_frontend,$(eval $(call abstract_rule,$(partition))))
-
-# Views for the functional ECO's sign-off and hand-off: the tile after its ECO, the front end after its
-# functional ECO.
-.PHONY: top-abstracts-functional
-top-abstracts-functional:
-	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-abstracts \
-	  ABSTRACT_DIR=$(TOP_ROOT)/build/oga_top/abstract_functional TOP_ABSTRACT_VARIANT_oga_frontend=eco_functional

@@ -18,7 +18,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   models/fakeregfile_128x64.sv models/oga_pll.sv "$rtl"/*.sv tests/eco/oga_eco_readout_tb.sv \
   >"$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "ECO BENCH BUILD FAILED"; exit 1; }
 
-# Every request must pass on the patched RTL, and every one must fail on the frozen RTL.
+# Every request must pass on RTL that qualifies readout_last with the readout stage, as rtl/ does, and every one
+# must fail on RTL that does not (--expect-fail).
 status=0
 for request in pin software lock; do
   "$out/obj/Voga_eco_readout_tb" +reset=$request +period_ns=10 >"$out/$request.log" 2>&1

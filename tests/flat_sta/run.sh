@@ -247,8 +247,8 @@ session() {
 
 # VIEWS AGAINST FLAT TIMING
 # In the functional mode the top is also timed with the partitions as blocks, by the views that its own sign-off
-# reads, or by those in --views. The eight pins with the worst hold slack there and the eight with the worst setup slack are then timed
-# through in flat timing, and boundary_<corner>.txt sets the two side by side.
+# reads, or by those in --views. The eight pins with the worst hold slack there and the eight with the worst setup
+# slack are then timed through in flat timing, and boundary_<corner>.txt sets the two side by side.
 views_session() {
   local corner=$1
   local folder=$out/views_$corner

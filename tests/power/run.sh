@@ -10,21 +10,15 @@ LIMIT_PCT=15
 # about the workload's power, so each per cent of pins left to the default can add about a point to the share.
 COVERAGE_MIN_PCT=95
 
-# A netlist with a functional ECO inside is run against its patched RTL, with the bench's plusargs for the
-# patched behaviour (make handoff gives both), so that the two runs print the same windows.
 out=build/power
 stand_in=0
 self_test=0
-rtl_dir=rtl
-plusargs=""
 while [ $# -gt 0 ]; do
   case $1 in
     --stand-in) stand_in=1 ;;
     --out) out=$2; shift ;;
-    --rtl) rtl_dir=$2; shift ;;
-    --plusargs) plusargs=$2; shift ;;
     --self-test) self_test=1 ;;
-    *) echo "usage: $0 [--stand-in] [--out DIR] [--rtl DIR] [--plusargs ARGS] [--self-test]"; exit 2 ;;
+    *) echo "usage: $0 [--stand-in] [--out DIR] [--self-test]"; exit 2 ;;
   esac
   shift
 done
@@ -105,16 +99,16 @@ need_file $bench $models
 verilator_flags="--timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module oga_tb -j 2"
 mkdir -p "$out/rtl"
 python3 tests/power/cell_models.py --liberty $kit_libs/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
-  --netlist "$rtl_dir"/*.sv --output "$out/rtl/kit_cells.v" >/dev/null || fail "kit cell models for the RTL"
-key=$( (verilator --version; echo "$verilator_flags"; cat "$rtl_dir"/*.sv $models $bench "$out/rtl/kit_cells.v") | sha256sum | cut -c1-16)
+  --netlist rtl/*.sv --output "$out/rtl/kit_cells.v" >/dev/null || fail "kit cell models for the RTL"
+key=$( (verilator --version; echo "$verilator_flags"; cat rtl/*.sv $models $bench "$out/rtl/kit_cells.v") | sha256sum | cut -c1-16)
 if [ "$(cat "$out/rtl/build.key" 2>/dev/null)" != "$key" ] || [ ! -x "$out/rtl/obj/oga_tb_rtl" ]; then
   rm -rf "$out/rtl/obj"
   verilator --binary $verilator_flags --Mdir "$out/rtl/obj" -o oga_tb_rtl \
-    "$rtl_dir"/*.sv $models "$out/rtl/kit_cells.v" $bench >"$out/rtl/build.log" 2>&1 ||
+    rtl/*.sv $models "$out/rtl/kit_cells.v" $bench >"$out/rtl/build.log" 2>&1 ||
     fail "RTL bench build (log: $out/rtl/build.log)"
   echo "$key" >"$out/rtl/build.key"
 fi
-"$out/rtl/obj/oga_tb_rtl" +test=workload $plusargs +period_ns=10.0 >"$out/rtl/workload.log" 2>&1
+"$out/rtl/obj/oga_tb_rtl" +test=workload +period_ns=10.0 >"$out/rtl/workload.log" 2>&1
 grep -q '^BENCH PASS' "$out/rtl/workload.log" || fail "RTL workload run (log: $out/rtl/workload.log)"
 
 figure() {
@@ -152,10 +146,10 @@ elapsed "gate-level build"
 
 workload_vcd=$out/gate/workload.vcd
 idle_vcd=$out/gate/idle.vcd
-run_key="$key ${window[*]} $plusargs"
+run_key="$key ${window[*]}"
 if [ "$(cat "$out/gate/run.key" 2>/dev/null)" != "$run_key" ] || [ ! -s "$workload_vcd" ] || [ ! -s "$idle_vcd" ]; then
   rm -f "$workload_vcd" "$idle_vcd" "$out/gate/run.key"
-  (cd "$out/gate" && ./obj/oga_tb_gate +test=workload $plusargs +period_ns=10.0 \
+  (cd "$out/gate" && ./obj/oga_tb_gate +test=workload +period_ns=10.0 \
     +window=workload.vcd:${window[workload_start_ns]}:${window[workload_end_ns]} \
     +window=idle.vcd:${window[idle_start_ns]}:${window[idle_end_ns]} >workload.log 2>&1)
   status=$?
