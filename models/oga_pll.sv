@@ -68,4 +68,41 @@ module oga_pll #(
 
   assign clk_out = oscillator & pll_lock & ~stopped;
 
+  // CONTROL PIN CHECKS
+  // The macro registers its control pins on ref_clk. A release of pll_reset must come from a register on ref_clk,
+  // and the enable and divider must have settled a reference period before it.
+  localparam real RELEASE_DELAY_PS = 1000.0;  // clock-to-output and wire
+
+  real reference_edge_time = -1.0;
+  real control_change_time = -1.0e15;
+  real release_time;
+
+  always @(posedge ref_clk) begin
+    reference_edge_time = $realtime;
+  end
+
+  initial begin
+    forever begin
+      @(pll_enable or pll_divider);
+      control_change_time = $realtime;
+    end
+  end
+
+  // The release is judged 1 ps late, so that a reference edge or a control change in its own time step counts
+  // whichever the simulator runs first. Checks start at the first reference edge.
+  always @(negedge pll_reset) begin
+    if (pll_reset === 1'b0 && reference_edge_time >= 0.0) begin
+      release_time = $realtime;
+      #1;
+      if (release_time - reference_edge_time > RELEASE_DELAY_PS) begin
+        $error("oga_pll: pll_reset released at %0.3f ns, %0.3f ns after the last ref_clk rise (maximum %0.3f ns)",
+               release_time / 1000.0, (release_time - reference_edge_time) / 1000.0, RELEASE_DELAY_PS / 1000.0);
+      end
+      if (release_time - control_change_time < REFERENCE_PERIOD_PS) begin
+        $error("oga_pll: pll_reset released at %0.3f ns, %0.3f ns after an enable or divider change (minimum %0.3f ns)",
+               release_time / 1000.0, (release_time - control_change_time) / 1000.0, REFERENCE_PERIOD_PS / 1000.0);
+      end
+    end
+  end
+
 endmodule

@@ -360,11 +360,15 @@ module oga_frontend (
   assign scan_out = 7'd0;
 
   // LATENCY CHECKS
+  // Both look back POP_TO_COMMAND edges, so each compares only where the reset was high at every edge of that
+  // window. A minimum reset in test mode lasts two edges and clears a word that the window still holds.
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(pop, POP_TO_COMMAND) == stage_valid[4]);
+    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, POP_TO_COMMAND))
+    || ($past(pop, POP_TO_COMMAND) == stage_valid[4]));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(stage_valid[4] && word_pass)
+    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, POP_TO_COMMAND))
+    || !(stage_valid[4] && word_pass)
     || ((word_range == $past(head_range, POP_TO_COMMAND)) && (word_beam == $past(head_beam, POP_TO_COMMAND))));
 
 endmodule

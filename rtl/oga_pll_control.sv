@@ -1,6 +1,7 @@
 // PLL_CONTROL register, lock synchronizer and lock-lost event.
 module oga_pll_control (
   input  logic        pclk,
+  input  logic        ref_clk,
   input  logic        power_on_rst_n,
   input  logic        test_mode,
   input  logic        write_enable,
@@ -18,6 +19,8 @@ module oga_pll_control (
   localparam logic [5:0] DIVIDER_RESET = 6'd11;
 
   logic hold_reset;
+  logic reset_request;
+  logic pll_running;
   logic lock_previous;
 
   // CONTROL REGISTER
@@ -39,8 +42,22 @@ module oga_pll_control (
 
   assign control_value = {18'd0, pll_divider, 6'd0, pll_enable, hold_reset};
 
+  // RESET RELEASE
   // Scan shift toggles the pclk cells, so the PLL is held in reset for the whole of test mode.
-  assign pll_reset = hold_reset | test_mode;
+  assign reset_request = hold_reset | test_mode;
+
+  // The PLL times its reset pin against ref_clk, so the request asserts the reset at once and releases it on a
+  // ref_clk edge. The third stage keeps a release two reference periods after a write that also set the enable
+  // and divider. test_mode enters with the request, not through the bypass, so that its fall is released alike.
+  oga_reset_sync #(.STAGES(3)) u_release_sync (
+    .clk          (ref_clk),
+    .reset_n      (~reset_request),
+    .test_mode    (1'b0),
+    .test_reset_n (1'b0),
+    .sync_reset_n (pll_running)
+  );
+
+  assign pll_reset = ~pll_running;
 
   // LOCK
   oga_sync #(.STAGES(2), .CLEAR_VALUE(1'b0)) u_lock_sync (
@@ -54,6 +71,6 @@ module oga_pll_control (
     lock_previous <= lock_synchronized;
   end
 
-  assign lock_lost = lock_previous & ~lock_synchronized & ~pll_reset & pll_enable;
+  assign lock_lost = lock_previous & ~lock_synchronized & ~reset_request & pll_enable;
 
 endmodule

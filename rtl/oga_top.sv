@@ -192,6 +192,7 @@ module oga_top (
 
   oga_pll_control u_pll_control (
     .pclk              (pclk),
+    .ref_clk           (ref_clk),
     .power_on_rst_n    (power_on_rst_n),
     .test_mode         (test_mode),
     .write_enable      (pll_control_write),

@@ -117,10 +117,17 @@ modes = ["func"]
 reason = "the software core reset and the loss of lock request a core reset through the same synchronizers"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_pll_control.hold_reset"]
+to = ["u_pll_control.u_release_sync.stage"]
+modes = ["func"]
+reason = "PLL_CONTROL bit 0 asserts the PLL's reset synchronizer at once and is released through its three ref_clk stages, so the PLL's reset pin is a ref_clk path"
+
+[[crossing]]
 scheme = "static"
-from = ["u_pll_control.hold_reset", "u_pll_control.pll_enable", "u_pll_control.pll_divider"]
-to = ["u_pll.pll_reset", "u_pll.pll_enable", "u_pll.pll_divider"]
-reason = "the PLL's views check its control pins against ref_clk, but software writes the divider and the enable only while the PLL is held in reset, and the reset stops the loop asynchronously; each wire is bounded to one pclk period"
+from = ["u_pll_control.pll_enable", "u_pll_control.pll_divider"]
+to = ["u_pll.pll_enable", "u_pll.pll_divider"]
+reason = "the PLL's views check enable and divider against ref_clk, but they change only while the PLL is held in reset, and the reset synchronizer releases it at least two ref_clk periods after the write; each wire is bounded to one pclk period"
 
 [[crossing]]
 scheme = "other"

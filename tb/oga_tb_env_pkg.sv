@@ -614,6 +614,33 @@ package oga_tb_env_pkg;
       start_pll(11);
     endtask
 
+    // In capture mode ref_clk clocks the core, and rst_n reaches it without the eight-edge stretch
+    task power_on_capture();
+      bus.rst_n = 1'b1;
+      bus.presetn = 1'b1;
+      bus.test_mode = 1'b1;
+      bus.scan_enable = 1'b0;
+      bus.scan_in = '0;
+      #1;
+      bus.rst_n = 1'b0;
+      bus.presetn = 1'b0;
+      reset_applied = 1'b1;
+      core_reset_effects();
+      apb_reset_effects();
+      #(RESET_LENGTH_NS);
+      bus.presetn = 1'b1;
+      bus.rst_n = 1'b1;
+      core_reset_expected = 1'b0;
+      pll_control_value = 32'h0000_0B01;
+      model.core_period_ns = ref_period_ns;
+      pclk_cycles(3);
+      apb_check(ADDR_ID, ID_VALUE, 1'b0);
+      apb_check(ADDR_PLL_CONTROL, pll_control_value, 1'b0);
+      apb_check(ADDR_PLL_STATUS, 32'h0, 1'b0);
+      apb_check(ADDR_CORE_STATUS, 32'h0, 1'b0);
+      restart_access_counts();
+    endtask
+
     // Lock takes 64 reference edges, so the core is surely in reset for the first 50
     task hold_reset_expectation_while_locking();
       #(50.0 * ref_period_ns);
@@ -625,6 +652,17 @@ package oga_tb_env_pkg;
       model.core_period_ns = ref_period_ns / real'(divider);
       pll_control_write({18'h0, divider[5:0], 8'h03});
       pll_control_write({18'h0, divider[5:0], 8'h02});
+      wait_pll_start();
+    endtask
+
+    // The enable and divider are taken with the release, as pll_reset was 1 before the write
+    task start_pll_in_one_write(int divider);
+      model.core_period_ns = ref_period_ns / real'(divider);
+      pll_control_write({18'h0, divider[5:0], 8'h02});
+      wait_pll_start();
+    endtask
+
+    task wait_pll_start();
       hold_reset_expectation_while_locking();
       poll(ADDR_PLL_STATUS, 32'h1, 32'h1, 400, "PLL lock");
       poll(ADDR_CORE_STATUS, 32'h1, 32'h0, 50, "core out of reset");
@@ -1372,6 +1410,14 @@ package oga_tb_env_pkg;
       check_counters();
       check_interrupts();
 
+      // One write from the reset value starts the PLL
+      note("One write from the reset value starts the PLL");
+      stop_pll(pll_control_value | 32'h1);
+      pll_control_write(32'h0000_0B01);
+      apb_check(ADDR_PLL_CONTROL, 32'h0000_0B01, 1'b0);
+      start_pll_in_one_write(5);
+      measure_core_period(ref_period_ns / 5.0);
+
       stop_pll(pll_control_value | 32'h1);
       start_pll(11);
       measure_core_period(ref_period_ns / 11.0);
@@ -1388,6 +1434,7 @@ package oga_tb_env_pkg;
       hold_reset_expectation_while_locking();
       poll(ADDR_PLL_STATUS, 32'h1, 32'h1, 400, "PLL relock");
       after_core_reset();
+      measure_core_period(ref_period_ns / 11.0);
       check_interrupts();
       reconfigure();
       queue_random_frame(30, 70);
@@ -1689,6 +1736,73 @@ package oga_tb_env_pkg;
       check_interrupts();
     endtask
 
+    // Only the directions and weight entries that the capture-mode frames use, to keep the test short. The tables
+    // keep their contents through a core reset, so they are written once.
+    task capture_setup(bit write_tables);
+      write_grid(2, 4, -128, 127);
+      write_ego(256, 2560, 410, 512, -256);
+      write_classes(16, 32, 64, 96, 128, 160, 224, 20, 40, 80);
+      if (write_tables) begin
+        for (int b = 8; b <= 12; b++) begin
+          write_direction(b, 2047 - 40 * b, 150 * b - 1200);
+        end
+        for (int e = 0; e < 4; e++) begin
+          write_weights(e, {4'd2, 4'd6, 4'(9 + e), 4'd6, 4'd2}, {4'd1, 4'd5, 4'(8 + e), 4'd5, 4'd1});
+        end
+      end
+      commit();
+      core_write(ADDR_ENGINE, 32'h1);
+      clear_grid();
+      wait_engine_idle();
+    endtask
+
+    // Range bins below 16 on beams 8 to 12, in every SNR class
+    task queue_capture_frame();
+      send_queue.push_back(detection(10, 10, 1'b1, 50, 1'b0));
+      send_queue.push_back(detection(12, 10, 1'b1, 10, 1'b0));
+      send_queue.push_back(detection(10, 11, 1'b0, 30, 1'b0));
+      send_queue.push_back(detection(8, 9, 1'b1, 100, 1'b0));
+      send_queue.push_back(detection(1, 8, 1'b1, 50, 1'b0));
+      send_queue.push_back(detection(14, 12, 1'b1, 30, 1'b0));
+      send_queue.push_back(detection(11, 10, 1'b1, 50, 1'b1));
+    endtask
+
+    // A minimum rst_n in capture mode gives the core two edges, which clear a word that has just entered the gate
+    task test_capture_reset();
+      longint taken;
+      power_on_capture();
+      capture_setup(1'b1);
+      send_queue.push_back(empty_frame_end());
+      run_frame_and_wait();
+      check_counters();
+
+      for (int edges = 0; edges < 4; edges++) begin
+        note($sformatf("rst_n low for %0.1f ns, %0d core edges after a word was taken", RESET_LENGTH_NS, edges));
+        taken = accepted_total + 1;
+        send_queue.push_back(detection(10, 10, 1'b1, 50, 1'b0));
+
+        // The driver counts a word half a cycle ahead of the edge that takes it, and ref_clk is the core clock here
+        while (accepted_total < taken) begin
+          @(posedge bus.ref_clk);
+        end
+        repeat (edges) begin
+          @(posedge bus.ref_clk);
+        end
+        #1;
+        pulse_rst_n();
+
+        // Registers back at their reset values
+        after_core_reset();
+        check_counters();
+
+        // Set, clear and a frame again
+        capture_setup(1'b0);
+        queue_capture_frame();
+        run_frame_and_wait();
+        check_counters();
+      end
+    endtask
+
     task finish_bench();
       check_model();
       if (model.expected_beats.size() != 0) begin
@@ -1765,9 +1879,15 @@ package oga_tb_env_pkg;
         "clamps": test_clamps();
         "frames": test_frames();
         "commit": test_commit();
-        "pll": test_pll();
+        // The plusarg lists hold twelve runs, the most that sign-off takes, so the pll run carries the
+        // capture-mode reset test as well.
+        "pll": begin
+          test_pll();
+          test_capture_reset();
+        end
         "resets": test_resets();
         "reset_lengths": test_reset_lengths();
+        "capture_reset": test_capture_reset();
         default: report_error($sformatf("unknown test %s", test_name));
       endcase
       finish_bench();

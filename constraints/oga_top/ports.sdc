@@ -50,14 +50,21 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # PLL CONTROL AND LOCK
-# The PLL's views check its reset, enable and divider against ref_clk and launch the lock from ref_clk, so each
-# wire is a crossing from or to pclk and the core clock. Enable and divider change only while the PLL is held in
-# reset. One pclk period keeps the control wires as short as a register path.
-set_max_delay -ignore_clock_latency $pclk_period -to [get_pins {u_pll/pll_reset u_pll/pll_enable u_pll/pll_divider[*]}]
+# The PLL's views check its reset, enable and divider against ref_clk and launch the lock from ref_clk. A ref_clk
+# synchronizer releases the reset, so the reset pin meets its recovery and removal checks as a ref_clk path. The
+# synchronizer is cleared at once from pclk, within one pclk period, and its later stages take a release at any
+# phase of ref_clk, so removal at its clear pins does not apply.
+set pll_release_stages [get_cells u_pll_control.u_release_sync.stage*]
+set_max_delay -ignore_clock_latency $pclk_period -from [get_clocks pclk] -to $pll_release_stages
+set_false_path -hold -from [get_clocks pclk] -to $pll_release_stages
+
+# Enable and divider change only while the PLL is held in reset, at least two ref_clk periods before the
+# synchronizer releases it. One pclk period keeps them settled well ahead of that, and hold does not apply.
+set_max_delay -ignore_clock_latency $pclk_period -to [get_pins {u_pll/pll_enable u_pll/pll_divider[*]}]
+set_false_path -hold -to [get_pins {u_pll/pll_enable u_pll/pll_divider[*]}]
 
 # The lock feeds the core reset request and the pclk lock synchronizer, and is bounded by one core period.
 set_max_delay -ignore_clock_latency $core_period -through [get_pins u_pll/pll_lock]
 
-# Each of these wires ends on a synchronizer or on a pin held while the PLL is in reset, so hold does not apply.
-set_false_path -hold -to [get_pins {u_pll/pll_reset u_pll/pll_enable u_pll/pll_divider[*]}]
+# It ends on synchronizers, so hold does not apply.
 set_false_path -hold -through [get_pins u_pll/pll_lock]
