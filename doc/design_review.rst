@@ -144,8 +144,8 @@ frozen.
    * - P1
      - ``readout_last`` is not qualified by the readout port's reset stage. With beat 1,023 waiting and ``readout_ready`` low, a core reset request drops ``readout_valid`` at once while ``readout_last`` stays high until the merge's slots are cleared, or for as long as the clock stays stopped.
      - minor
-     - ``readout_last`` is ANDed with the stage in the functional ECO on the routed top (one AND2 cell). No beat moves, because valid is low.
-     - tests/eco, with the core reset requested by pin, by software and by loss of lock. It fails on the frozen RTL and passes on the patched copy.
+     - ``readout_last`` is ANDed with the stage (one AND2 cell), first as a functional ECO on the routed top of release 1.0 and now in the RTL. No beat moves, because valid is low.
+     - tests/eco, with the core reset requested by pin, by software and by loss of lock. It fails on the RTL of release 1.0 and passes on the current RTL.
 
 Review of the scan ports and chain tails
 ----------------------------------------

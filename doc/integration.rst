@@ -6,9 +6,11 @@ end partition, four bank tiles, the readout merge, the APB registers and its own
 reference into the 1.1 GHz core clock. Ports and registers are described in the Dolerite-OGA interface document,
 and the function in the Dolerite-OGA specification.
 
-Unless a section names an earlier run, figures come from the release run of release 1.0: the top's functional
-ECO ``top-eco-functional-17`` with ``tile-eco-6`` and the front end's functional ECO
-(``frontend-eco-functional-3``), and ``make handoff`` on those databases (``handoff-17``).
+Unless a section names an earlier run, figures come from the release run of release 1.0 (commit 0187575): the
+top's functional ECO ``top-eco-functional-17`` with ``tile-eco-6`` and the front end's functional ECO
+(``frontend-eco-functional-3``), and ``make handoff`` on those databases (``handoff-17``). The current RTL holds both
+functional ECOs' changes and the PLL's reset synchronizer (section Reset and PLL sequence), and its layout is not
+yet signed off, so these figures describe release 1.0.
 
 Deliverables
 ------------
@@ -30,8 +32,8 @@ reports        flat timing of every mode at SS and FF (``flat_timing``), idle an
 =============  =====================================================================================================
 
 The database of each level can be named on the command line (``HANDOFF_TOP_ODB``, ``HANDOFF_TILE_ODB``,
-``HANDOFF_FRONTEND_ODB``). By default the top and the front end come from their ``eco_functional`` variants
-(``HANDOFF_TOP_VARIANT``, ``HANDOFF_FRONTEND_VARIANT``) and the tile from ``eco``. A missing input stops the target.
+``HANDOFF_FRONTEND_ODB``). By default every level comes from its timing ECO's ``eco`` variant
+(``HANDOFF_VARIANT``). A missing input stops the target.
 
 Pins
 ----
@@ -120,15 +122,22 @@ Reset and PLL sequence
 ----------------------
 
 The PLL must be in reset whenever its divider or enable changes. The block enforces this, because ``PLL_CONTROL``
-takes a new enable or divider only while its ``pll_reset`` bit was 1 before the write.
+takes a new enable or divider only while its ``pll_reset`` bit was 1 before the write. The PLL's reset pin is
+asserted at once and released through a three-stage synchronizer on ``ref_clk``, so the PLL leaves reset just after
+a ``ref_clk`` edge and at least two reference periods after its enable and divider last changed. ``ref_clk`` must
+run for the release to reach the PLL.
+
+When ``presetn`` and ``rst_n`` are low together, they must stay so for at least 20 ns. A shorter overlap is not
+allowed.
 
 1. At power-on, hold ``presetn`` and ``rst_n`` low together for at least 20 ns with ``ref_clk`` and ``pclk``
    running. The overlap resets ``PLL_CONTROL`` to ``pll_reset`` 1, ``pll_enable`` 0 and ``pll_divider`` 11.
 2. Release both resets. The core stays in reset while the PLL is not locked.
 3. Write ``PLL_CONTROL`` with ``pll_reset`` 1, the enable set and the divider (11 for 1.1 GHz from 100 MHz).
-4. Write ``PLL_CONTROL`` again with the same enable and divider and ``pll_reset`` 0.
+4. Write ``PLL_CONTROL`` again with the same enable and divider and ``pll_reset`` 0. Steps 3 and 4 can also be one
+   write with ``pll_reset`` 0.
 5. Poll ``PLL_STATUS`` until lock reads 1. The behavioural model locks 64 reference periods (640 ns) after the
-   release. The PLL's own lock time is not in the views.
+   release at its pin. The PLL's own lock time is not in the views.
 6. The core reset ends eight ``clk_core`` edges after lock, when ``rst_n`` is high and ``CORE_RESET`` is 0.
    ``CORE_STATUS`` bit 0 reads 0 from then on.
 
@@ -211,8 +220,10 @@ control pins and lock                Liberty recovery and removal on ``pll_reset
                                      arc from ``ref_clk`` to ``pll_lock``
 ===================================  ==========================================================================
 
-The control pins are driven by the ``PLL_CONTROL`` register on ``pclk``, which is asynchronous to ``ref_clk``.
-The SDC bounds these wires to one ``pclk`` period and the lock wire to one core period, with no hold check.
+The reset pin is driven by the last stage of its synchronizer on ``ref_clk`` and meets its recovery and removal
+checks as a ``ref_clk`` path. The enable and divider pins are driven by the ``PLL_CONTROL`` register on ``pclk``,
+which is asynchronous to ``ref_clk``. They change only while the PLL is held in reset, so the SDC bounds them to one
+``pclk`` period with no hold check. The lock wire is bounded to one core period, also with no hold check.
 ``tests/pll_views`` checks that every corner's view gives these pins the same arcs, and that each pin carries a
 path with slack on the routed top.
 
@@ -415,10 +426,6 @@ Open items
   is not signed off at a release. This concerns the tile's testbench, not its layout or timing.
 * The tables of View and flat timing before the last come from earlier runs, as each names. The PLL and supply
   figures are the same in the release run.
-* ``STATUS.velocity_busy`` always reads 0 in the frozen RTL. The front end's functional ECO makes it show
-  the velocity computation (Dolerite-OGA interface, section Commit and apply), and its views and GDS are those of
-  that ECO. Software written for the frozen behaviour, which waited for the commit's write to complete, must poll
-  ``STATUS`` until bit 2 reads 0 before it sends a frame that needs the new set.
 * The PLL's timing figures, lock time and jitter are the project's estimates until the PLL's own views replace
   them.
 * ``scan_out[4]`` and ``scan_out[5]``, the ends of ``u_tile2``'s chains, sit on the south edge at x 150.5 and

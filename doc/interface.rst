@@ -27,7 +27,7 @@ port                   dir    width  clock       meaning
 ``apb_prdata``         out    32     pclk        APB read data
 ``apb_pready``         out    1      pclk        APB ready
 ``apb_pslverr``        out    1      pclk        APB error
-``pclk``               in     1      -           APB clock, 200 MHz
+``pclk``               in     1      -           APB clock, at most 200 MHz
 ``presetn``            in     1      async       APB reset, active low
 ``ref_clk``            in     1      -           PLL reference, 100 MHz
 ``rst_n``              in     1      async       core reset, active low
@@ -76,22 +76,22 @@ a beat, the cell of the beat's first bin plus i is in bits [8i+7:8i], as an 8-bi
 high on beat 1,023 only, and only while ``readout_valid`` is high. The block sends one beat per cycle while
 ``readout_ready`` is high.
 
-In the frozen design, a core reset request with beat 1,023 waiting dropped ``readout_valid`` but left
-``readout_last`` high. The functional ECO (patch ``eco/oga_top_readout_last.patch``) gates ``readout_last`` with the
-readout port's reset stage, as ``readout_valid`` is gated.
-
 Interrupt
 ---------
 
-``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit in ``IRQ_ENABLE``.
+``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit in ``IRQ_ENABLE``. An event that sets
+an ``IRQ_STATUS`` bit at the edge at which a write of 1 to that bit completes is kept.
 
 APB
 ---
 
 The APB slave follows AMBA APB with wait states and error response. Registers are 32 bits wide and word aligned.
-Registers below 0x100 are in the ``pclk`` domain and answer with no wait state. Registers from 0x100 up are in the
-core. An access to them crosses into the core and completes some cycles later. If the core is in reset, the access
-ends at once with ``apb_pslverr`` high and read data 0. Unlisted addresses read 0, ignore writes and give no error.
+Bits that are not listed read 0 and ignore writes. A write to a read-only register changes nothing and gives no
+error. Registers below 0x100 are in the ``pclk`` domain and answer with no wait state, except that an access that
+starts before the APB reset has ended, two ``pclk`` edges after ``presetn`` rises, waits until it has. Registers from
+0x100 up are in the core. An access to them crosses into the core and completes some cycles later. If the core is
+in reset, an access from 0x100 up, listed or not, ends at once with ``apb_pslverr`` and read data 0. Otherwise
+unlisted addresses read 0, ignore writes and give no error.
 
 APB registers
 ~~~~~~~~~~~~~
@@ -112,7 +112,13 @@ address  name                access  fields                                     
   divider are written only if ``pll_reset`` is 1 before the write. A write while it is 0 updates bit 0 only. If the
   written enable or divider differs from its current value, the access ends with ``apb_pslverr``. Bit 0 is still
   written.
-* The PLL output is ``ref_clk`` frequency times ``pll_divider``. The default 11 gives 1.1 GHz from 100 MHz.
+* The PLL's reset pin follows bit 0 through a synchronizer on ``ref_clk``. It is asserted as soon as bit 0 is
+  written 1, or ``test_mode`` rises, and released just after the third ``ref_clk`` edge that follows the write of 0
+  (or the fall of ``test_mode``), or the fourth where that edge comes too close. The PLL therefore leaves reset at
+  least two reference periods after its enable and divider last changed, and one write can set the enable and
+  divider and clear bit 0. Bit 0 reads back the register, not the pin.
+* ``pll_divider`` is 1 to 11, which gives 100 MHz to 1.1 GHz from the 100 MHz reference. Other values are not
+  allowed. The PLL output is the ``ref_clk`` frequency times ``pll_divider``, and the default 11 gives 1.1 GHz.
 * The lock-lost bit is set when the synchronized lock falls while the PLL is enabled and not held in reset, for
   example when ``ref_clk`` stops. The PLL model drops lock two to four reference periods after the last reference
   edge.
@@ -174,13 +180,9 @@ Commit and apply
 * The pending set becomes active when the first word after a frame end, or after the core reset, is taken from the
   queue into the gate. Every word counts, including an empty frame-end word and a malformed word. That word and all
   later ones use the new set. ``APPLIED_FRAME`` then holds the current frame number, and commit pending clears.
-* A commit whose computation has not ended when that word enters the gate is applied at the first word of the
-  following frame. Software that needs the set in the next frame polls ``STATUS`` until bit 2 reads 0 before it
+* A commit whose computation has not ended before the edge at which that word enters the gate is applied at the
+  first word of the following frame. Software that needs the set in the next frame polls ``STATUS`` until bit 2 reads 0 before it
   sends the frame.
-
-The frozen RTL differs in one point. Its commit write completes only after the computation has ended. ``STATUS``
-bit 2 therefore always reads 0, and commit pending is already set when the write completes. The functional ECO on
-the front end (patch ``eco/frontend/oga_frontend_velocity_busy.patch``) gives the behaviour above.
 
 Software sees the computation across the clock crossing, so we verify it with two windows:
 
@@ -246,12 +248,14 @@ clear and detections                        Detections taken into the gate befor
                                             taken at the port after the clear's APB write has completed is kept.
                                             For one taken earlier, the order is free.
 clear outside the update phase              The clear runs at the start of the next update phase, before any
-                                            detection of that phase.
+                                            detection of that phase. A clear taken at or after the edge at which
+                                            a frame-end word enters the gate waits in the same way, so that frame
+                                            is swept and read out whole.
 commit against a frame                      A set committed during frame N applies from the first word after
                                             frame N's end word. A set committed before the first word after a
                                             frame end applies to that frame. In both cases the computation must
-                                            have ended when that word enters the gate, or the set applies one
-                                            frame later.
+                                            have ended before the edge at which that word enters the gate, or the
+                                            set applies one frame later.
 staged write during a commit                Refused with ``apb_pslverr`` while the commit is computed or
                                             pending, as are a table write and another commit. Nothing changes.
 ``GRID`` or ``ENGINE`` write during a       Commands issued after the write completes use the new value. The order

@@ -92,9 +92,7 @@ A detection that fails the gate is dropped. It adds no kernel, records no hit, a
 
 The velocity is computed by one shift-add multiplier in 36 cycles, because a commit is rare and two 16x16
 multipliers at 1.1 GHz would cost area and a pipeline of their own. The commit's APB write completes at once, and
-``STATUS`` shows the computation as velocity busy until the set is pending. In the frozen RTL the write completed
-only when the computation had ended, so velocity busy could never be read as 1. The front end's functional ECO
-changes this (Dolerite-OGA interface, section Commit and apply).
+``STATUS`` shows the computation as velocity busy until the set is pending.
 
 Sensor model
 ------------
@@ -291,6 +289,9 @@ APB reset               ``presetn`` low       APB slave, ``CORE_RESET``, interru
 PLL control reset       ``presetn`` and       ``PLL_CONTROL``                              20 ns of
                         ``rst_n`` both low                                                 overlap
 ======================  ====================  ===========================================  ============
+
+When ``presetn`` and ``rst_n`` are low together, they must stay so for at least 20 ns. A shorter overlap is not
+allowed.
 
 Each reset is asserted asynchronously and released through a synchronizer. The core reset is released after eight
 ``clk_core`` edges, so every synchronously reset flop in the core sees reset edges after the request ends. The
