@@ -156,9 +156,6 @@ OpenROAD-flow-scripts.
     tests/signoff.sh --resume  # the same, keeping the steps and ECO rounds that finished earlier in this build folder
     make tile-finish        # any ORFS stage of a level: tile-place, frontend-cts, top-finish
     make tile-eco           # the ECO on a routed level, in rounds: tile-eco, frontend-eco, top-eco
-    make top-eco-functional # the functional ECO on the routed top, from the patches in eco/
-    make frontend-eco-synth frontend-eco-functional  # the front end's functional ECO, from eco/frontend/
-    make top-abstracts-functional  # partition views for the functional sign-off, with the front end's ECO
     make handoff            # every view that chip integration takes, into build/handoff
     make pll-check          # the PLL views' arcs and their paths on the routed top, with its self-test
     make top-abstracts      # the partitions' LEF and per-corner Liberty views from their ECO databases
@@ -170,12 +167,15 @@ OpenROAD-flow-scripts.
     tests/latency/run.sh    # latency from acceptance to the last kernel row written
 
 Build results go to `build/`, which is not part of the repository. `make signoff` routes the top against the
-partitions' routed views while their ECO runs, makes and signs off the front end's functional ECO beside the top,
-and signs off the top's functional ECO with the front end's inside. In the release run, the partitions' layouts
-alone took 2 h 44 min, and the whole run 13 hours from start to end, with the breaks between working
-sessions.
+partitions' routed views while their ECO runs, then repairs the top by ECO and signs off every level. In the
+release run of release 1.0, which also made and signed off two functional ECOs, the partitions' layouts alone took
+2 h 44 min, and the whole run 13 hours from start to end, with the breaks between working sessions.
 
-`make handoff` writes the views of the functional databases into `build/handoff`, one folder per level
+The functional ECOs of release 1.0 (`eco/`, `flow/eco_functional.mk`, `flow/eco_frontend.mk`, their scripts and
+`signoff/oga_frontend_eco.toml`, `signoff/oga_top_eco.toml`) run only from a checkout of commit 0187575 (tag
+`v1.0`). Their changes are part of the RTL since then, so the current build needs none of them.
+
+`make handoff` writes the views of the timing-ECO databases into `build/handoff`, one folder per level
 (`oga_top`, `oga_tile`, `oga_frontend`, `oga_pll`) with `flat_timing`, `power`, `SOURCES` (the commit and the
 databases' checksums) and `MANIFEST`. It reads the databases that `make signoff` leaves in `build/`, or those named
 by `HANDOFF_TOP_ODB`, `HANDOFF_TILE_ODB` and `HANDOFF_FRONTEND_ODB`. The integration notes list every file.
