@@ -81,8 +81,10 @@ frontend-eco-10            release     +18.0     0          +5.4        0       
 top-eco-17                 release     +8.5      0          +9.1        0           0           PASS
 frontend-eco-functional-3  release     +20.7     0          +5.7        0           0           PASS
 top-eco-functional-17      release     +8.8      0          +8.5        0           0           FAIL, levels on the tile's release
+tile-eco-7                 sign-off    +18.3     0          +5.6        0           0           PASS, RTL after release 1.0
+top-route-18               route       +14.3     0          -19.7       0           0           probe, func, routed views
 =========================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 The records are Trial synthesis of every level, Tile placement, Front-end placement, Top placement, Partition clock
-trees, Partition routing and ECO, Top clock tree and routing, Front-end scan order, and Closure of the first full
-pass.
+trees, Partition routing and ECO, Top clock tree and routing, Front-end scan order, Closure of the first full
+pass, and Layout of the RTL after release 1.0.

@@ -8,10 +8,40 @@ nearest static hit and streams the grid out. It is built in ASAP7 at 1.1 GHz wit
 
 ![Routed top](runs/images/oga_top_route.png)
 
-The routed top, 419 by 210 um: the front end and the PLL (south-west corner) in the west column, the four tiles,
-and the readout merge in the east column, under the M8 and M9 power mesh. Each chain's scan pins sit on the die
-edge next to the partition that it serves (run `top-eco-functional-17` of the release run, with both functional
-ECOs inside).
+The routed top of release 1.0, 419 by 210 um: the front end and the PLL (south-west corner) in the west column,
+the four tiles, and the readout merge in the east column, under the M8 and M9 power mesh. Each chain's scan pins
+sit on the die edge next to the partition that it serves (run `top-eco-functional-17` of the release run, with
+both functional ECOs inside).
+
+## Current state
+
+The RTL at this commit differs from release 1.0 (commit 0187575, tag `v1.0`) as follows:
+
+- The front end answers a commit's write at once and shows the velocity computation in `STATUS` bit 2, and the
+  top keeps `readout_last` low while `readout_valid` is low. Release 1.0 made both as functional ECOs on its
+  routed databases. Their patches are now part of the RTL, so the layout needs no functional ECO.
+- The PLL's reset is released through a three-stage synchronizer on `ref_clk`, so it leaves reset on a `ref_clk`
+  edge at least two reference periods after its enable and divider last changed, and the reset pin is timed as a
+  `ref_clk` path (interface, section APB registers). In release 1.0 it left reset at a `pclk` edge.
+- The front end's latency assertions compare only once their four-edge window lies after a reset, which a 20 ns
+  `rst_n` in test mode broke (simulation only).
+
+The testbench's capture-mode reset test and the PLL model's checks at its pins fail on the RTL without the last
+two changes and pass with them. The sign-off bench passes at every level, and `.ci/run` on a clean clone of commit
+78efbe0 passed, 17 checks and no failure.
+
+Every level is laid out again from this RTL, since the front end and the top change and no database of release
+1.0 was kept (record Layout of the RTL after release 1.0). At this commit the layout has reached:
+
+| level | run | state |
+|---|---|---|
+| `oga_tile` | `tile-eco-7` | SIGNOFF PASS, 29 checks, setup +18.3 ps, hold +5.6 ps, the figures of release 1.0 |
+| `oga_frontend` | `frontend-eco-11` | routed, ECO in its rounds (round 1: 825 hold buffers), not signed off |
+| `oga_top` | `top-route-18` | routed on the partitions' routed views, overflow 0, no violation. The PLL's reset removal check meets with +5.8 ps at FF (probe). Its layout on the ECO views, its ECO and sign-off have not run |
+| own checks, hand-off | - | not run on this RTL |
+
+So the current RTL is not signed off. The run goes on with `tests/signoff.sh --resume` in the same build folder.
+The figures below are those of release 1.0.
 
 ## Release 1.0
 
@@ -61,8 +91,8 @@ commit's write at once and shows the 36-cycle velocity computation in `STATUS` b
 front end again. The top's functional ECO keeps `readout_last` low while `readout_valid` is low, also across a
 core reset request with the last beat waiting.
 
-RTL is frozen at every level from commit c13fba9. Later changes to the frozen design go in as an ECO, as the
-requirements' section on sign-off describes.
+The RTL of release 1.0 was frozen at every level from commit c13fba9, and its later changes went in as ECOs. The
+current RTL holds those changes and the PLL's reset synchronizer (section Current state).
 
 Every figure below comes from the release run.
 
@@ -100,6 +130,10 @@ reset (tests/xprop), and its self-test sees a copy without the queue reset fail.
 The pending list (`signoff/pending`) holds the one miss that is left, the tile's mutant bar at a release. The rest
 are open work.
 
+- The layout of the current RTL is not finished (section Current state). Only the tile is signed off on it. The
+  front end's ECO, the top's layout on the partitions' ECO views, its ECO, every other sign-off, the own checks
+  and the hand-off are still to run, and the README's figures stay those of release 1.0 until they have.
+
 - The tile's control mutant bar at a release is missed. With the main bench alone, which is what a release
   counts, the tile catches 13 of 20 (65%) against 70%. The survivors change macro read enables and selects,
   repeat a write of unchanged data or drop a write enable's reset, which the tile's ports do not show. Three
@@ -107,11 +141,9 @@ are open work.
   reach inside the design to make and which therefore run as an extra bench (18 of 20 with it), runs from random
   start states, and 252 more runs of the main bench on the seven survivors. At a release the top's `levels`
   check fails with the tile.
-- The front end's functional ECO changes only the cells that its patch needs, but routes every signal wire of the
-  front end again. Kept, the unchanged wires twice stopped the router with DRT-1231 about an hour in. Its
-  placement, ports and clock tree are held by its `[frozen]` table, and its wires are not.
-- `STATUS.velocity_busy` never reads 1 in the frozen design, which `make` still builds. The front end's functional
-  ECO fixes it, and its sign-off runs the status bench (`tests/eco/status.sh`) with a planted fault.
+- In release 1.0 the front end's functional ECO changed only the cells that its patch needed, but routed every
+  signal wire of the front end again. Kept, the unchanged wires twice stopped the router with DRT-1231 about an
+  hour in.
 - The front end's mutant `frame_active = !awake` inverted survives. It keeps the front end's root clock gate
   open, and its only effect at the ports is one more cycle before the first detection after a reset, which the
   interface does not state.
@@ -122,8 +154,6 @@ are open work.
 - The ECO's port-register step on extracted wires (`ECO_PORT_WINDOW`) has not yet moved a register in any run.
 - Each ECO round routes its whole level again, about two hours a round in the front end, so the partition ECOs
   take most of a `make signoff`. The release run took 13 hours from start to end.
-- The own checks (flat timing, scan, targets, idle power) read the timing-ECO databases. Flat timing and idle
-  power of the functional databases come from `make handoff`, which is not part of `make signoff`.
 - At the worst partition pins of the hand-off, the views read setup up to 4.7 ps better than flat timing at a
   pin within 50 ps of its limit (`frame_readout_start` at SS), and up to 22.6 ps better at the tiles' scan
   outputs, which have over 600 ps to spare (integration notes, section View and flat timing).
