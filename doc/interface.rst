@@ -181,8 +181,8 @@ Commit and apply
   queue into the gate. Every word counts, including an empty frame-end word and a malformed word. That word and all
   later ones use the new set. ``APPLIED_FRAME`` then holds the current frame number, and commit pending clears.
 * A commit whose computation has not ended before the edge at which that word enters the gate is applied at the
-  first word of the following frame. Software that needs the set in the next frame polls ``STATUS`` until bit 2 reads 0 before it
-  sends the frame.
+  first word of the following frame. Software that needs the set in the next frame polls ``STATUS`` until bit 2
+  reads 0 before it sends the frame.
 
 Software sees the computation across the clock crossing, so we verify it with two windows:
 
