@@ -55,7 +55,10 @@ tile ECO           ``tile-eco-7``       round 1: 182 hold buffers, 369 nets rero
                                         Setup +18.9 ps, hold +5.6 ps in the ECO's own timing
 tile sign-off      ``tile-eco-7``       SIGNOFF PASS, 29 checks, setup +18.3 ps, hold +5.6 ps
 front-end layout   ``frontend-eco-11``  routed in 78 min, 0 violations
-front-end ECO      ``frontend-eco-11``  round 1: 825 hold buffers, 1,690 nets rerouted (release run: 633)
+front-end ECO      ``frontend-eco-11``  round 1: 825 hold buffers, 1,690 nets rerouted (release run: 633).
+                                        Round 2: 113 hold buffers, 231 nets. It ends at the two rounds that
+                                        ``ECO_ROUNDS`` allows, with setup -19.9 ps and 24 slews over the limit
+front-end check    ``frontend-eco-11``  sign-off fails on slack and electrical, see below
 top layout         ``top-route-18``     on the partitions' routed views: overflow 0, 0 violations, detailed
                                         routing in 35 min
 =================  ===================  =====================================================================
@@ -80,9 +83,43 @@ builder balances the pin with the core registers that ``ref_clk`` reaches throug
 constraints. Six hold buffers after the synchronizer cover the removal check. The top's worst hold before its ECO is -19.7 ps at FF,
 elsewhere, as in the release run before repair.
 
+Front end's ECO
+---------------
+
+The ECO's own record (``eco_rounds.txt``), each row with the figures that a round starts from:
+
+=====  ==========  =========  ======  ============
+round  setup (ps)  hold (ps)  slews   nets changed
+=====  ==========  =========  ======  ============
+0      -6.5        +1.3       60      1,690
+1      -2.2        +5.0       55      231
+2      -19.9       +3.8       24      -
+=====  ==========  =========  ======  ============
+
+Sign-off of the result fails on two checks (the run's other checks that had ended by then passed)::
+
+    FAIL  electrical   16 of 19 items passed, 258 s
+            fail slew/func/FF: 24 pins over; worst _42811_/B 0.3315 ns (at most 0.32), _42812_/A2 0.3314 ns
+    FAIL  slack        44 of 45 items passed, 260 s
+            fail setup/func/SS: -0.019999 ns (at least 0), rst_n to u_config.u_active_gate.u_cell/ENA;
+            1 of 22356 endpoints miss, by 0.02 ns in all
+
+The setup miss is one path. ``rst_n`` enters at 40% of the period, passes ``input96``, ``place3885`` and
+``place3883`` (a BUFx5 that drives 75 loads) and a NAND2 into the enable of the configuration's root clock gate.
+Round 2's repair had taken that endpoint to +9.5 ps by resizing, and the reroute took it to -20.0 ps. Every slew
+over the limit is on one net, ``net3138``, which ``place3139`` (BUFx10) drives into 99 loads, the select
+``u_issue.hit_beam[0]`` of the nearest-hit table. Both limits are 320 ps at SS and FF.
+
+The ECO's ``repair_design`` found 2 slew violations in round 2 where the report just before it listed 36, and
+its ``repair_timing`` warned ``EST-0027 no estimated parasitics. Using wire load models``. So the repair in the
+ECO costs new and changed nets without their wires, and misses on long wires come back after the reroute. The tile
+and the front end of the release run happened to converge with the same script. The next step is a scripted ECO
+stage on ``frontend-eco-11`` that splits ``net3138`` and gives the clock gate's enable its own branch of ``rst_n``
+(``insert_buffer -load_pins``), with the repair costed on wires, then one reroute and the front end's sign-off.
+
 Not yet run
 -----------
 
-The front end's further ECO rounds and its sign-off, the top's views of the ECO databases, its layout on them, its
-ECO and sign-off, the own checks and the hand-off did not run in this session. No level of the current RTL but the
-tile is signed off.
+The top's views were written from ``frontend-eco-11`` and its layout was finished on the routed views, but the
+top's ECO was stopped in its first round, since the front end's database must change first. The top's sign-off,
+the own checks and the hand-off have not run. No level of the current RTL but the tile is signed off.

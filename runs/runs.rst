@@ -82,6 +82,7 @@ top-eco-17                 release     +8.5      0          +9.1        0       
 frontend-eco-functional-3  release     +20.7     0          +5.7        0           0           PASS
 top-eco-functional-17      release     +8.8      0          +8.5        0           0           FAIL, levels on the tile's release
 tile-eco-7                 sign-off    +18.3     0          +5.6        0           0           PASS, RTL after release 1.0
+frontend-eco-11            sign-off    -20.0     -20.0      +3.8        0           0           FAIL, setup and 24 slews
 top-route-18               route       +14.3     0          -19.7       0           0           probe, func, routed views
 =========================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 

@@ -36,8 +36,8 @@ Every level is laid out again from this RTL, since the front end and the top cha
 | level | run | state |
 |---|---|---|
 | `oga_tile` | `tile-eco-7` | SIGNOFF PASS, 29 checks, setup +18.3 ps, hold +5.6 ps, the figures of release 1.0 |
-| `oga_frontend` | `frontend-eco-11` | routed, ECO in its rounds (round 1: 825 hold buffers), not signed off |
-| `oga_top` | `top-route-18` | routed on the partitions' routed views, overflow 0, no violation. The PLL's reset removal check meets with +5.8 ps at FF (probe). Its layout on the ECO views, its ECO and sign-off have not run |
+| `oga_frontend` | `frontend-eco-11` | routed and repaired in two ECO rounds. Sign-off fails: setup -20.0 ps on one path (`rst_n` into the configuration's root clock gate) and 24 pins over the 320 ps slew limit on one net of 99 loads. The ECO's repair costs changed nets without wires, and a scripted fix of these two nets is the next step (record Layout of the RTL after release 1.0) |
+| `oga_top` | `top-route-18` | routed on the partitions' routed views, overflow 0, no violation. The PLL's reset removal check meets with +5.8 ps at FF (probe). Its ECO waits for the front end, and its sign-off has not run |
 | own checks, hand-off | - | not run on this RTL |
 
 So the current RTL is not signed off. The run goes on with `tests/signoff.sh --resume` in the same build folder.
@@ -131,8 +131,9 @@ The pending list (`signoff/pending`) holds the one miss that is left, the tile's
 are open work.
 
 - The layout of the current RTL is not finished (section Current state). Only the tile is signed off on it. The
-  front end's ECO, the top's layout on the partitions' ECO views, its ECO, every other sign-off, the own checks
-  and the hand-off are still to run, and the README's figures stay those of release 1.0 until they have.
+  front end's sign-off fails on one setup path and one net's slews after its two ECO rounds. The top's ECO on the
+  partitions' ECO views, its sign-off, the own checks and the hand-off are still to run, and the README's figures
+  stay those of release 1.0 until they have.
 
 - The tile's control mutant bar at a release is missed. With the main bench alone, which is what a release
   counts, the tile catches 13 of 20 (65%) against 70%. The survivors change macro read enables and selects,
