@@ -127,8 +127,8 @@ reset (tests/xprop), and its self-test sees a copy without the queue reset fail.
 
 ## Open items
 
-The pending list (`signoff/pending`) holds the one miss that is left, the tile's mutant bar at a release. The rest
-are open work.
+The pending list (`signoff/pending`) holds the tile's mutant bar at a release and the front end's two misses in the
+layout of the current RTL (setup on one path and slews on one net, in `frontend-eco-11`). The rest are open work.
 
 - The layout of the current RTL is not finished (section Current state). Only the tile is signed off on it. The
   front end's sign-off fails on one setup path and one net's slews after its two ECO rounds. The top's ECO on the
