@@ -77,6 +77,8 @@ eco = $(call eco_rounds,$(call orfs,$(1)),$(call results,$(1),))
 tile-eco:
 	$(call eco,oga_tile)
 
+# The front end's third round is its structural one (ECO_STRUCTURAL in its configuration).
+frontend-eco: ECO_ROUNDS = 3
 frontend-eco:
 	$(call eco,oga_frontend)
 

@@ -148,6 +148,13 @@ if {$round > 1} {
   utl::info FLW 930 "Buffered $count ports."
 }
 
+# In the last repair round, where ECO_STRUCTURAL is 1, the moves of flow/eco_structural.tcl act first on what
+# the extracted wires show, since the repair below costs the nets that it changes without wires.
+if {[info exists ::env(ECO_STRUCTURAL)] && $::env(ECO_STRUCTURAL) && $round == $rounds} {
+  source $::env(ROOT_DIR)/flow/eco_structural.tcl
+  oga_structural::run $round
+}
+
 repair_design -slew_margin $slew_margin -cap_margin 5
 
 # Hold repair puts each buffer midway between driver and load, and costs it with no wire on the new nets. In

@@ -12,3 +12,8 @@ export PLACE_DENSITY = 0.68
 export SCAN_CHAINS = 7
 export SCAN_REORDER = 1
 export TARGET_UTILIZATION = 60
+
+# The ECO's last repair round first takes setup paths off their high-fanout buffers and splits nets over their
+# slew limit, on the extracted wires (flow/eco_structural.tcl). frontend-eco-11 ended two rounds at -20.0 ps of
+# setup and 24 slew misses that the repair, costing its changes without wires, had not removed.
+export ECO_STRUCTURAL = 1
