@@ -77,8 +77,8 @@ eco = $(call eco_rounds,$(call orfs,$(1)),$(call results,$(1),))
 tile-eco:
 	$(call eco,oga_tile)
 
-# The front end's third round is its structural one (ECO_STRUCTURAL in its configuration).
-frontend-eco: ECO_ROUNDS = 3
+# The front end's third and fourth rounds are its structural ones (ECO_STRUCTURAL in its configuration).
+frontend-eco: ECO_ROUNDS = 4
 frontend-eco:
 	$(call eco,oga_frontend)
 

@@ -148,9 +148,9 @@ if {$round > 1} {
   utl::info FLW 930 "Buffered $count ports."
 }
 
-# In the last repair round, where ECO_STRUCTURAL is 1, the moves of flow/eco_structural.tcl act first on what
-# the extracted wires show, since the repair below costs the nets that it changes without wires.
-if {[info exists ::env(ECO_STRUCTURAL)] && $::env(ECO_STRUCTURAL) && $round == $rounds} {
+# In the rounds that ECO_STRUCTURAL lists, the moves of flow/eco_structural.tcl act first on what the extracted
+# wires show, since the repair below costs the nets that it changes without wires.
+if {[info exists ::env(ECO_STRUCTURAL)] && $round in $::env(ECO_STRUCTURAL)} {
   source $::env(ROOT_DIR)/flow/eco_structural.tcl
   oga_structural::run $round
 }

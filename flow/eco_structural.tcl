@@ -1,6 +1,6 @@
 # STRUCTURAL FIXES ON THE EXTRACTED WIRES
-# Sourced by flow/eco.tcl in the last repair round where ECO_STRUCTURAL is 1, after the extracted wires are read
-# and before repair_design. The repair costs every net that it changes without wires (EST-0027), so it cannot
+# Sourced by flow/eco.tcl in the rounds that ECO_STRUCTURAL lists, after the extracted wires are read and before
+# repair_design. The repair costs every net that it changes without wires (EST-0027), so it cannot
 # see a slew or a delay that comes from a long resistive wire. In frontend-eco-11, after two rounds:
 # - net3138 (a BUFx10 into 98 loads over 14 um) reached 331 ps of slew at its far loads at FF, against the
 #   limit of 320 ps, and the round's repair_design had found 2 slew misses where the timer listed 36;
@@ -14,7 +14,7 @@
 # - an endpoint below zero setup slack has its path's load taken off the buffer of most loads on the path
 #   (at least ECO_STRUCTURAL_FANOUT) and joined to that buffer's input net, which drops one stage.
 # Both are logic-preserving: a buffer is added behind a net's driver, or a load moves from a buffer's output
-# to its input. Each move is logged with FLW-0940 to FLW-0943.
+# to its input. Each move is logged with FLW-0940 to FLW-0945.
 
 namespace eval oga_structural {
   variable round 0
@@ -166,7 +166,8 @@ proc oga_structural::bypass {end min_fanout} {
 }
 
 proc oga_structural::run {round_number} {
-  variable round $round_number
+  variable round
+  set round $round_number
   set min_fanout 16
   if {[info exists ::env(ECO_STRUCTURAL_FANOUT)]} {
     set min_fanout $::env(ECO_STRUCTURAL_FANOUT)
@@ -193,6 +194,38 @@ proc oga_structural::run {round_number} {
     set net [$pin getNet]
     if {$net eq "NULL" || [is_clock_net $net]} continue
     dict set nets [$net getName] $net
+  }
+  # A reroute moves the slew of a large net by tens of picoseconds either way: in frontend-eco-12 (the third
+  # round), net3541 (111 loads) went from 279.6 ps to 362.2 ps, net3802 (70 loads) from 293.4 ps to 258.1 ps.
+  # Where ECO_STRUCTURAL_SLEW gives a round and a slew in ps (ROUND=PS), that round also splits every net with a
+  # load over that slew at any corner.
+  set threshold ""
+  if {[info exists ::env(ECO_STRUCTURAL_SLEW)]} {
+    foreach pair $::env(ECO_STRUCTURAL_SLEW) {
+      lassign [split $pair =] at value
+      if {$at == $round} {
+        set threshold $value
+      }
+    }
+  }
+  if {$threshold ne ""} {
+    set near 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $nets [$net getName]] || [is_clock_net $net]} continue
+      if {[llength [$net getITerms]] < 5} continue
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+      if {$worst > $threshold} {
+        dict set nets [$net getName] $net
+        incr near
+        utl::info FLW 945 [format "Net %s: a load at %.1f ps, over %s ps." [$net getName] $worst $threshold]
+      }
+    }
+    utl::info FLW 945 "$near nets over $threshold ps."
   }
   set split 0
   dict for {name net} $nets {

@@ -13,7 +13,10 @@ export SCAN_CHAINS = 7
 export SCAN_REORDER = 1
 export TARGET_UTILIZATION = 60
 
-# The ECO's last repair round first takes setup paths off their high-fanout buffers and splits nets over their
-# slew limit, on the extracted wires (flow/eco_structural.tcl). frontend-eco-11 ended two rounds at -20.0 ps of
-# setup and 24 slew misses that the repair, costing its changes without wires, had not removed.
-export ECO_STRUCTURAL = 1
+# The ECO's third and fourth rounds first take setup paths off their high-fanout buffers and split nets over
+# their slew limit, on the extracted wires (flow/eco_structural.tcl). frontend-eco-11 ended two rounds at -20.0 ps
+# of setup and 24 slew misses that the repair, costing its changes without wires, had not removed. The third
+# round's reroute then took another select net of the nearest-hit table (net3541, 111 loads) from 279.6 ps to
+# 362.2 ps, so the fourth also splits every net with a load over 230 ps, 72% of the library's 320 ps limit.
+export ECO_STRUCTURAL = 3 4
+export ECO_STRUCTURAL_SLEW = 4=230

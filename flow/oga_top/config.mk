@@ -84,7 +84,7 @@ export ECO_HOLD_LADDER = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export ECO_HOLD_LADDER_SETUP = 15
 # A third round, where one is needed, first takes setup paths off their high-fanout buffers and splits nets over
 # their slew limit on the extracted wires (flow/eco_structural.tcl), as the front end's does.
-export ECO_STRUCTURAL = 1
+export ECO_STRUCTURAL = 3
 
 # GDS
 # The PLL is a black box with no layout here, and the grid macros inside the partitions have none either.
