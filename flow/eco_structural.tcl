@@ -14,7 +14,7 @@
 # - an endpoint below zero setup slack has its path's load taken off the buffer of most loads on the path
 #   (at least ECO_STRUCTURAL_FANOUT) and joined to that buffer's input net, which drops one stage.
 # Both are logic-preserving: a buffer is added behind a net's driver, or a load moves from a buffer's output
-# to its input. Each move is logged with FLW-0940 to FLW-0945.
+# to its input. Each move is logged with FLW-0940 to FLW-0946.
 
 namespace eval oga_structural {
   variable round 0
@@ -83,8 +83,7 @@ proc oga_structural::split_net {net} {
     lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] $x $y]
   }
   if {[llength $loads] < 4} {
-    utl::warn FLW 940 "Net [$net getName] over its slew limit has [llength $loads] loads; not split."
-    return 0
+    return [repeat_net $net $driver $master_name $loads]
   }
   set xs [lmap load $loads {lindex $load 2}]
   set ys [lmap load $loads {lindex $load 3}]
@@ -113,6 +112,43 @@ proc oga_structural::split_net {net} {
       $master_name {*}$location]
     incr count
   }
+  return 1
+}
+
+# A net of fewer than four loads is not split. In the rounds that ECO_STRUCTURAL_REPEATER lists, it gets one
+# buffer of the driver's kind halfway between its driver and the centre of its loads, which halves each wire: in
+# top-eco-18, net2742 ran 129 um from a BUFx16f to one load and reached 360.6 ps at it in two rounds, each of
+# whose repair_design reported the net repaired and changed nothing.
+proc oga_structural::repeat_net {net driver master_name loads} {
+  variable round
+  variable count
+  set rounds {}
+  if {[info exists ::env(ECO_STRUCTURAL_REPEATER)]} {
+    set rounds $::env(ECO_STRUCTURAL_REPEATER)
+  }
+  if {!($round in $rounds)} {
+    utl::warn FLW 940 "Net [$net getName] over its slew limit has [llength $loads] loads; not split."
+    return 0
+  }
+  lassign [pin_xy $driver] dx dy
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach load $loads {
+    lassign $load inst mterm x y
+    lappend pins [get_pins [$inst getName]/$mterm]
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $loads]
+  set location [list [ord::dbu_to_microns [expr {($dx + $sx / $n) / 2}]] \
+    [ord::dbu_to_microns [expr {($dy + $sy / $n) / 2}]]]
+  set buffer_name eco_repeater_${round}_$count
+  insert_buffer -buffer_cell $master_name -load_pins $pins -buffer_name $buffer_name \
+    -net_name ${buffer_name}_net -location $location
+  utl::info FLW 946 [format "Repeater on %s: %d loads behind %s (%s) at %.2f %.2f." [$net getName] $n \
+    $buffer_name $master_name {*}$location]
+  incr count
   return 1
 }
 

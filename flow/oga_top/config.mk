@@ -82,9 +82,12 @@ export ECO_HOLD_SETUP_MARGIN = 45
 # first, while the pin keeps 15 ps of setup, the ECO's setup margin.
 export ECO_HOLD_LADDER = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export ECO_HOLD_LADDER_SETUP = 15
-# A third round, where one is needed, first takes setup paths off their high-fanout buffers and splits nets over
-# their slew limit on the extracted wires (flow/eco_structural.tcl), as the front end's does.
-export ECO_STRUCTURAL = 3
+# A third and a fourth round, where needed, first take setup paths off their high-fanout buffers and split nets
+# over their slew limit on the extracted wires (flow/eco_structural.tcl), as the front end's do. The fourth also
+# gives a net of fewer than four loads over its limit a buffer halfway along: top-eco-18 left one such net
+# (129 um to one load, 360.6 ps) after three rounds.
+export ECO_STRUCTURAL = 3 4
+export ECO_STRUCTURAL_REPEATER = 4
 
 # GDS
 # The PLL is a black box with no layout here, and the grid macros inside the partitions have none either.

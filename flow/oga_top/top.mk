@@ -26,9 +26,10 @@ top-%: $(TOP_VIEWS)
 
 # ECO on the routed top, in rounds as for the partitions (eco_rounds in the Makefile). The top gets a third
 # round: its second round still left a setup miss of 34 ps in top-eco-9, which one more repair took to within
-# 0.1 ps of the ECO's 15 ps margin (a probe on that round's database). The rounds stop once one finds nothing.
+# 0.1 ps of the ECO's 15 ps margin (a probe on that round's database). A fourth gives long nets of few loads a
+# repeater (ECO_STRUCTURAL_REPEATER in the top's configuration). The rounds stop once one finds nothing.
 .PHONY: top-eco
-top-eco: ECO_ROUNDS = 3
+top-eco: ECO_ROUNDS = 4
 top-eco:
 	$(call eco_rounds,$(TOP_ORFS),$(TOP_ROOT)/build/oga_top/results/asap7/oga_top)
 
