@@ -117,8 +117,8 @@ proc oga_structural::split_net {net} {
 
 # A net of fewer than four loads is not split. In the rounds that ECO_STRUCTURAL_REPEATER lists, it gets one
 # buffer of the driver's kind halfway between its driver and the centre of its loads, which halves each wire: in
-# top-eco-18, net2742 ran 129 um from a BUFx16f to one load and reached 360.6 ps at it in two rounds, each of
-# whose repair_design reported the net repaired and changed nothing.
+# top-eco-18, net2742 ran 129 um from a BUFx16f to one load and stood at 360.6 ps at the start of the second and
+# the third round, after repair_design had reported it repaired and changed nothing.
 proc oga_structural::repeat_net {net driver master_name loads} {
   variable round
   variable count

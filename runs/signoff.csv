@@ -4,18 +4,18 @@ oga_frontend,bench_idle_end_ns,16095.8
 oga_frontend,bench_idle_start_ns,11573.5
 oga_frontend,bench_workload_end_ns,11562.5
 oga_frontend,bench_workload_start_ns,7040.2
-oga_frontend,cell_area_um2,7712.13
+oga_frontend,cell_area_um2,7780.27
 oga_frontend,core_area_um2,11453.1
 oga_frontend,die_area_um2,11929.8
 oga_frontend,excepted_endpoints,0
 oga_frontend,exceptions,3
-oga_frontend,hold_slack_ns,0.005355
+oga_frontend,hold_slack_ns,0.006048
 oga_frontend,period_ns,0.909
-oga_frontend,power_mw,1.02624
-oga_frontend,setup_slack_ns,0.018002
-oga_frontend,synth_cells,46749
+oga_frontend,power_mw,1.02217
+oga_frontend,setup_slack_ns,0.013277
+oga_frontend,synth_cells,46724
 oga_frontend,timed_endpoints,67533
-oga_frontend,wire_length_um,226752
+oga_frontend,wire_length_um,227973
 oga_frontend_eco,bench_cycles_per_detection,1.975
 oga_frontend_eco,bench_idle_end_ns,16065.8
 oga_frontend_eco,bench_idle_start_ns,11543.5

@@ -84,8 +84,8 @@ export ECO_HOLD_LADDER = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export ECO_HOLD_LADDER_SETUP = 15
 # A third and a fourth round, where needed, first take setup paths off their high-fanout buffers and split nets
 # over their slew limit on the extracted wires (flow/eco_structural.tcl), as the front end's do. The fourth also
-# gives a net of fewer than four loads over its limit a buffer halfway along: top-eco-18 left one such net
-# (129 um to one load, 360.6 ps) after three rounds.
+# gives a net of fewer than four loads over its limit a buffer halfway along: in top-eco-18 one such net (129 um
+# to one load, 360.6 ps) stood through the first two rounds, and only the third round's reroute cleared it.
 export ECO_STRUCTURAL = 3 4
 export ECO_STRUCTURAL_REPEATER = 4
 
