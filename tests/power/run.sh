@@ -177,6 +177,12 @@ window_power() {
   local log=$out/sta/$key.log
   mkdir -p "$out/sta"
   if ! grep -q '^RESULT cell_mw.top ' "$log" 2>/dev/null; then
+    # The bench's PLL model keeps times in real variables, whose value changes the timer's VCD reader stops on
+    # ("Error: stoll"). They drive no cell, so their declarations and changes are left out of the copy it reads.
+    local cells_vcd=$out/sta/$key.vcd
+    awk '$1 == "$var" && $2 == "real" { real[$4] = 1; next } /^r/ && ($2 in real) { next } { print }' \
+      "$vcd" >"$cells_vcd" || { echo "cannot filter $vcd"; return 1; }
+    vcd=$cells_vcd
     POWER_LIBERTY="$cell_libs $macro_libs" \
     POWER_NETLISTS="${netlist[oga_top]} ${netlist[oga_tile]} ${netlist[oga_frontend]}" \
     POWER_SPEF=".=${spef[oga_top]} u_tile0=${spef[oga_tile]} u_tile1=${spef[oga_tile]}
@@ -184,7 +190,8 @@ window_power() {
     POWER_VCD=$vcd POWER_SCOPE=$scope POWER_UNANNOTATED=$out/sta/$key.unannotated.txt \
     POWER_MACROS="fakeregfile_128x64 oga_pll" POWER_PARTITIONS="u_tile0 u_tile1 u_tile2 u_tile3 u_frontend" \
       sta -no_splash -threads 1 -exit tests/power/power.tcl >"$log" 2>&1
-    grep -q '^RESULT cell_mw.top ' "$log" || { echo "power analysis of $vcd failed (log: $log)"; return 1; }
+    rm -f "$cells_vcd"
+    grep -q '^RESULT cell_mw.top ' "$log" || { echo "power analysis of $1 failed (log: $log)"; return 1; }
   fi
   grep '^RESULT ' "$log"
   awk '$1 == "vcd" && NF == 2 { print "RESULT annotated", $2 }
