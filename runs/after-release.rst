@@ -44,8 +44,11 @@ The run
 The steps are those of ``tests/signoff.sh``, started by hand in its order and with its log and status files in
 ``build/signoff-all``, so that ``tests/signoff.sh --resume`` goes on from them. The partitions' layouts began at
 20:40 and 20:44 on 2026-12-26 from RTL equal to commit 1d0cf50, and every later step from a checkout of commit
-78efbe0 or later, whose differences are documents. Threads are those of the script: 4 for the tile and its sign-off,
-8 for the front end and the top.
+78efbe0 or later. Up to the front end's second ECO round and the top's routing, the later commits changed documents
+only. The front end's third and fourth rounds and the top's ECO ran on the structural moves of
+``flow/eco_structural.tcl`` (commits 93e878b to 185de17), which act only in the rounds that each configuration
+lists, so the committed flow makes the same rounds. Threads are those of the script: 4 for the tile and its
+sign-off, 8 for the front end and the top.
 
 =================  ===================  =====================================================================
 step               run                  result
@@ -56,11 +59,33 @@ tile ECO           ``tile-eco-7``       round 1: 182 hold buffers, 369 nets rero
 tile sign-off      ``tile-eco-7``       SIGNOFF PASS, 29 checks, setup +18.3 ps, hold +5.6 ps
 front-end layout   ``frontend-eco-11``  routed in 78 min, 0 violations
 front-end ECO      ``frontend-eco-11``  round 1: 825 hold buffers, 1,690 nets rerouted (release run: 633).
-                                        Round 2: 113 hold buffers, 231 nets. It ends at the two rounds that
-                                        ``ECO_ROUNDS`` allows, with setup -19.9 ps and 24 slews over the limit
-front-end check    ``frontend-eco-11``  sign-off fails on slack and electrical, see below
+                                        Round 2: 113 hold buffers, 231 nets. Two rounds end with setup
+                                        -19.9 ps and 24 slews over the limit; sign-off fails, see below
+front-end ECO      ``frontend-eco-12``  round 3 with structural moves: one load moved, one net split, 104
+                                        hold buffers, 231 nets. Ends at +7.5 ps and +4.9 ps, with 36 slews
+                                        over the limit on another net
+front-end ECO      ``frontend-eco-13``  round 4: 22 nets split, 26 hold buffers, 122 nets. Ends at +13.3 ps
+                                        setup, +6.0 ps hold, no slew or capacitance miss
+front-end check    ``frontend-eco-13``  SIGNOFF PASS, 27 checks, setup +13.3 ps at SS, hold +6.0 ps at
+                                        FF, run with ``--record`` (6 jobs, 36 min)
 top layout         ``top-route-18``     on the partitions' routed views: overflow 0, 0 violations, detailed
                                         routing in 35 min
+top ECO            ``top-eco-18``       three rounds on the views of ``frontend-eco-12``: 1,939, 115 and 6
+                                        hold buffers; 3,893, 244 and 106 nets. Ends at +16.2 ps setup,
+                                        +6.9 ps hold, no slew or capacitance miss
+top sign-off       ``top-eco-18``       SIGNOFF FAIL on ``clocks`` alone, 28 checks passed, setup +16.4 ps
+                                        at SS, hold +6.3 ps at FF, run with ``--record`` (8 jobs, 59 min),
+                                        see below
+flat timing        ``flat-sta-18``      PASS in every mode at both corners: setup +13.5 ps at SS, hold
+                                        +5.6 ps at FF
+scan, reset, PLL                        pass: every chain shifts, no control output unknown after reset,
+                                        setup and recovery at the PLL's control pins met (reset recovery
+                                        +9,742.3 ps at SS); their hold and removal are sign-off's
+latency                                 12 edges from acceptance to the last kernel row
+idle power                              1.82 mW idle against 25.67 mW, 7.07% (release 1.0: 6.65%), after
+                                        the change below
+targets                                 PASS, 14 of 14: SLVT 15.1% of the chip, widest channel 10.01 um,
+                                        IR drop at most 1.77% with the levels added
 =================  ===================  =====================================================================
 
 The tile's sign-off figures equal those of ``tile-eco-6`` in the release run, as the tile's RTL and flow did not
@@ -80,23 +105,26 @@ synchronizer to ``pll_reset``, recovery                  +9,766.5    +9,892.0
 
 At FF the PLL's reference pin is clocked 87 ps after the synchronizer (147.8 against 61.3 ps), since the tree
 builder balances the pin with the core registers that ``ref_clk`` reaches through the clock mux in the flow's
-constraints. Six hold buffers after the synchronizer cover the removal check. The top's worst hold before its ECO is -19.7 ps at FF,
-elsewhere, as in the release run before repair.
+constraints. Six hold buffers after the synchronizer cover the removal check. The top's worst hold before its ECO
+is -19.7 ps at FF, elsewhere, as in the release run before repair.
 
 Front end's ECO
 ---------------
 
-The ECO's own record (``eco_rounds.txt``), each row with the figures that a round starts from:
+The ECO's own record (``eco_rounds.txt``), each row with the figures that a round starts from, in its own timing
+on the extracted wires of the round before:
 
-=====  ==========  =========  ======  ============
-round  setup (ps)  hold (ps)  slews   nets changed
-=====  ==========  =========  ======  ============
-0      -6.5        +1.3       60      1,690
-1      -2.2        +5.0       55      231
-2      -19.9       +3.8       24      -
-=====  ==========  =========  ======  ============
+=====  ==========  =========  ======  ============  ==============================================
+round  setup (ps)  hold (ps)  slews   nets changed  moves
+=====  ==========  =========  ======  ============  ==============================================
+0      -6.5        +1.3       60      1,690         repair only
+1      -2.2        +5.0       55      231           repair only
+2      -19.9       +3.8       24      231           one load moved, ``net3138`` split, repair
+3      +7.5        +4.9       36      122           22 nets split, repair
+4      +13.3       +6.0       0       -             none: the round's figures are the result
+=====  ==========  =========  ======  ============  ==============================================
 
-Sign-off of the result fails on two checks (the run's other checks that had ended by then passed)::
+After two rounds, sign-off of ``frontend-eco-11`` failed on two checks::
 
     FAIL  electrical   16 of 19 items passed, 258 s
             fail slew/func/FF: 24 pins over; worst _42811_/B 0.3315 ns (at most 0.32), _42812_/A2 0.3314 ns
@@ -107,19 +135,99 @@ Sign-off of the result fails on two checks (the run's other checks that had ende
 The setup miss is one path. ``rst_n`` enters at 40% of the period, passes ``input96``, ``place3885`` and
 ``place3883`` (a BUFx5 that drives 75 loads) and a NAND2 into the enable of the configuration's root clock gate.
 Round 2's repair had taken that endpoint to +9.5 ps by resizing, and the reroute took it to -20.0 ps. Every slew
-over the limit is on one net, ``net3138``, which ``place3139`` (BUFx10) drives into 99 loads, the select
-``u_issue.hit_beam[0]`` of the nearest-hit table. Both limits are 320 ps at SS and FF.
+over the limit was on one net, ``net3138``, which ``place3139`` (BUFx10) drives into 98 loads over 14 um, the select
+``u_issue.hit_beam[0]`` of the nearest-hit table. Its extracted wire holds 8.5 kOhm in 277 segments, and its far
+loads saw 331 ps at FF where the driver's output saw 65 ps. The limit is the library's 320 ps at every corner.
 
 The ECO's ``repair_design`` found 2 slew violations in round 2 where the report just before it listed 36, and
-its ``repair_timing`` warned ``EST-0027 no estimated parasitics. Using wire load models``. So the repair in the
-ECO costs new and changed nets without their wires, and misses on long wires come back after the reroute. The tile
-and the front end of the release run happened to converge with the same script. The next step is a scripted ECO
-stage on ``frontend-eco-11`` that splits ``net3138`` and gives the clock gate's enable its own branch of ``rst_n``
-(``insert_buffer -load_pins``), with the repair costed on wires, then one reroute and the front end's sign-off.
+both repairs warned ``EST-0027 no estimated parasitics. Using wire load models``. So the repair costs the nets
+that it changes without their wires, and misses on long wires come back after the reroute. The tile and the front
+end of the release run happened to converge with the same script.
+
+``flow/eco_structural.tcl`` therefore acts first, in the rounds that a configuration lists, on what the timer
+reads from the extracted wires, and leaves the rest to the repair:
+
+* an endpoint below zero setup has its path's load taken off the buffer of most loads on the path (16 at least)
+  and joined to that buffer's input net. In round 3 this moved ``_62225_/A`` from ``place3883`` to
+  ``place3885``'s net, one stage less; a probe on round 2's wires read the path at +130 ps with the moved net
+  unextracted, and the next round started at +7.5 ps worst, on other paths;
+* a net with a load over its slew limit gets its loads split in two halves by place, along the longer side of
+  their box, each half with a buffer of the driver's kind at its centre. Round 3 split ``net3138``.
+
+Round 3's reroute then took ``net3541``, another select of the same table (111 loads), from 279.6 ps to 362.2 ps,
+and ``net3802`` (70 loads) moved from 293.4 ps to 258.1 ps the other way: the reroute moves a large net's slew by
+tens of picoseconds. Round 4 therefore also split every net with a load over 230 ps (72% of the limit), 21 nets
+and the one over the limit, and its reroute left no net over the limit.
+
+Top's ECO
+---------
+
+The top's ECO ran beside the front end's fourth round, on the views written from ``frontend-eco-12``:
+
+=====  ==========  =========  ======  ============  ==============================================
+round  setup (ps)  hold (ps)  slews   nets changed  moves
+=====  ==========  =========  ======  ============  ==============================================
+0      +21.7       -19.7      2       3,893         repair, 1,939 hold buffers
+1      +4.1        -8.3       1       244           repair, 115 hold buffers
+2      +14.5       +6.5       1       106           repair, 6 hold buffers; the structural pass
+                                                    found no setup miss and left ``net2742``, which
+                                                    has one load
+3      +16.2       +6.9       0       -             none: the round's figures are the result
+=====  ==========  =========  ======  ============  ==============================================
+
+``net2742`` runs 129 um from a BUFx16f to one load (a scan path from the front end to the readout FIFO) and
+stood at 360.6 ps at the start of rounds 2 and 3, while each round's ``repair_design`` reported the net repaired
+and changed nothing. Round 3's reroute cleared it. The top's configuration now gives a fourth round, where one is
+needed, a repeater halfway along such a net (``ECO_STRUCTURAL_REPEATER``); a probe on round 2's wires placed it at
+210.0, 156.2 and left no slew over the limit. This run did not need the fourth round.
+
+Once the front end's fourth round had ended, the top's views were written again from ``frontend-eco-13``, and the
+top's final report and GDS merge were made again with them (step ``top-finish-eco``), on the top's ECO databases.
+Against the views that the top's ECO used, the new ones differ by at most 30.8 ps at SS and 15.8 ps at FF, in
+the setup and hold tables of ``config_wdata[4]``, ``[9]`` and ``[18]``, and by at most 8.0 ps in every other
+arc (a comparison of the Liberty tables, number by number). The LEF is unchanged.
+
+The first run of the idle power check stopped in the timer's VCD reader (``Error: stoll``) on the workload
+window. The bench's PLL model now keeps its check times in ``real`` variables, and their value changes stop the
+reader. ``tests/power/run.sh`` now leaves real variables out of the copy of the VCD that the timer reads, since
+they drive no cell; with that the check passes, and its self-test refuses its three bad inputs.
+
+Top's sign-off
+--------------
+
+The top's sign-off of ``top-eco-18`` passed 28 checks (DRC, LVS, slack, electrical, levels and the bench among
+them) and failed one::
+
+    FAIL  clocks       22 of 24 items passed, 325 s
+            fail port_skew/func/SS/clk_core: 0.065535 ns (at most 0.04545), u_readout_stage.stage[1]$_DFF_PN0_/CLK
+            at 0.6684, mean 0.6029; 1 of 521 port registers over
+            fail port_skew/func/TT/clk_core: 0.052342 ns (at most 0.04545), u_readout_stage.stage[1]$_DFF_PN0_/CLK
+            at 0.5083, mean 0.456; 1 of 521 port registers over
+
+``u_readout_stage.stage[1]`` is the readout port's reset stage, a port register since the RTL gates
+``readout_last`` with it. It sits at the east edge (378 um), and its clock comes from the register tree's root
+buffer ``clkbuf_regs_0_clk_core`` at 190 um through ``max_length8311``, a BUFx2 that the flow's repair placed next
+to the root with 25 fF on its output, and ``port_skew_buffer_3`` beside the register. The port steps of
+the tree stage and of the ECO move a late register one level up its tree, and this one already hangs on the root
+buffer. The tree stage ended its four passes with three late groups (worst 73.9 ps), and the ECO's first two
+rounds found two late groups and added nothing.
+
+A probe on ``top-eco-18`` with sign-off's parasitics (func constraints, SS) found that ``max_length8311``'s
+other load, ``wire8310``, drives nothing. Upsizing ``max_length8311`` to BUFx12f_ASAP7_75t_SL took the register's
+clock arrival in the probe's own measure from 710.7 ps to 669.7 ps, 41.0 ps earlier, with no other sink on that
+branch. The probe moved nothing in the database. That one cell is the next step: a scripted ECO stage on the
+routed top, then the top's sign-off again. Sign-off wrote the top's figures into ``runs/signoff.csv`` (run with
+``--record``), although the run failed on ``clocks``.
+
+The routed top of ``top-eco-18``:
+
+.. image:: images/oga_top_route_after_release.png
+
+It was written by ``make top-image IMAGE_STAGE=6_final`` with ``TOP_RESULTS`` set to the ECO's results, at 2,000
+pixels wide, and reduced to 1,000 pixels and 64 colours with ImageMagick (``convert -resize 1000x -colors 64``).
 
 Not yet run
 -----------
 
-The top's views were written from ``frontend-eco-11`` and its layout was finished on the routed views, but the
-top's ECO was stopped in its first round, since the front end's database must change first. The top's sign-off,
-the own checks and the hand-off have not run. No level of the current RTL but the tile is signed off.
+The clock ECO on the top, the top's sign-off after it and the hand-off views. Until they have run, the current
+RTL is not signed off at the top.

@@ -84,6 +84,11 @@ top-eco-functional-17      release     +8.8      0          +8.5        0       
 tile-eco-7                 sign-off    +18.3     0          +5.6        0           0           PASS, RTL after release 1.0
 frontend-eco-11            sign-off    -20.0     -20.0      +3.8        0           0           FAIL, setup and 24 slews
 top-route-18               route       +14.3     0          -19.7       0           0           probe, func, routed views
+frontend-eco-12            ECO route   +7.5      -          +4.9        -           -           ECO's own timing, 36 slews over
+frontend-eco-13            sign-off    +13.3     0          +6.0        0           0           PASS, RTL after release 1.0
+top-eco-18                 ECO route   +16.2     -          +6.9        -           -           ECO's own timing, three rounds
+top-eco-18                 sign-off    +16.4     0          +6.3        0           0           FAIL, port skew of one register
+flat-sta-18                flat STA    +13.5     0          +5.6        -           -           PASS, every mode, both corners
 =========================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 The records are Trial synthesis of every level, Tile placement, Front-end placement, Top placement, Partition clock

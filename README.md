@@ -28,20 +28,25 @@ The RTL at this commit differs from release 1.0 (commit 0187575, tag `v1.0`) as 
 
 The testbench's capture-mode reset test and the PLL model's checks at its pins fail on the RTL without the last
 two changes and pass with them. The sign-off bench passes at every level, and `.ci/run` on a clean clone of commit
-78efbe0 passed, 17 checks and no failure.
+93e878b passed, 17 checks and no failure.
 
 Every level is laid out again from this RTL, since the front end and the top change and no database of release
-1.0 was kept (record Layout of the RTL after release 1.0). At this commit the layout has reached:
+1.0 was kept (record Layout of the RTL after release 1.0). The figures below come from those runs, made by the
+steps of `tests/signoff.sh` started by hand in one build folder, with the flow of commit 185de17:
 
-| level | run | state |
+| level or check | run | result |
 |---|---|---|
 | `oga_tile` | `tile-eco-7` | SIGNOFF PASS, 29 checks, setup +18.3 ps, hold +5.6 ps, the figures of release 1.0 |
-| `oga_frontend` | `frontend-eco-11` | routed and repaired in two ECO rounds. Sign-off fails: setup -20.0 ps on one path (`rst_n` into the configuration's root clock gate) and 24 pins over the 320 ps slew limit on one net of 99 loads. The ECO's repair costs changed nets without wires, and a scripted fix of these two nets is the next step (record Layout of the RTL after release 1.0) |
-| `oga_top` | `top-route-18` | routed on the partitions' routed views, overflow 0, no violation. The PLL's reset removal check meets with +5.8 ps at FF (probe). Its ECO waits for the front end, and its sign-off has not run |
-| own checks, hand-off | - | not run on this RTL |
+| `oga_frontend` | `frontend-eco-13` | SIGNOFF PASS, 27 checks, setup +13.3 ps at SS, hold +6.0 ps at FF, its figures recorded. Four ECO rounds: the last two take setup paths off high-fanout buffers and split nets near the slew limit on the extracted wires (`flow/eco_structural.tcl`) |
+| `oga_top` | `top-eco-18` | SIGNOFF FAIL on `clocks` alone, 28 checks passed, setup +16.4 ps at SS, hold +6.3 ps at FF. One port register, `u_readout_stage.stage[1]`, lies 65.5 ps from the mean clock arrival at SS against the window of 45.45 ps (Open items). Its ECO ran three rounds on the views of the front end's third round |
+| flat timing | `flat-sta-18` | PASS in every mode at both corners, setup +13.5 ps at SS, hold +5.6 ps at FF |
+| scan shift, four-state reset, PLL views, latency | - | pass; latency 12 edges |
+| idle power | - | 1.82 mW idle against 25.67 mW in the workload window, 7.07% (limit 15%) |
+| targets | - | PASS, 14 of 14: SLVT 15.1% of the chip, utilization 54.3% (tile) and 61.2% (front end) at placement, widest channel 10.01 um, static IR drop at most 1.77% with the levels added, PLL reference slew 12.8 ps |
+| hand-off views | - | not run on this RTL |
 
-So the current RTL is not signed off. The run goes on with `tests/signoff.sh --resume` in the same build folder.
-The figures below are those of release 1.0.
+So the current RTL is not signed off: the top misses sign-off's port skew window at one register, and the
+hand-off views have not been written from this layout. The sections below give release 1.0's figures.
 
 ## Release 1.0
 
@@ -127,14 +132,21 @@ reset (tests/xprop), and its self-test sees a copy without the queue reset fail.
 
 ## Open items
 
-The pending list (`signoff/pending`) holds the tile's mutant bar at a release and the front end's two misses in the
-layout of the current RTL (setup on one path and slews on one net, in `frontend-eco-11`). The rest are open work.
+The pending list (`signoff/pending`) holds the tile's mutant bar at a release and the top's port skew miss in the
+layout of the current RTL (`top-eco-18`). The rest are open work.
 
-- The layout of the current RTL is not finished (section Current state). Only the tile is signed off on it. The
-  front end's sign-off fails on one setup path and one net's slews after its two ECO rounds. The top's ECO on the
-  partitions' ECO views, its sign-off, the own checks and the hand-off are still to run, and the README's figures
-  stay those of release 1.0 until they have.
-
+- The current RTL's top is not signed off. In `top-eco-18` the readout port's reset stage register
+  `u_readout_stage.stage[1]`, which gates `readout_last` since the RTL took the functional ECO in, lies 65.5 ps
+  after the mean clock arrival of the port registers at SS (52.3 ps at TT), against sign-off's window of 45.45 ps.
+  It sits at the east edge, 187 um from the register tree's root buffer that clocks it through a BUFx2 and a long
+  wire. The port steps of the tree stage and of the ECO (`flow/cts_port_registers.tcl`) move a late register one
+  level up its tree, and this one already hangs on the root buffer: the tree stage ended its four passes with
+  three late groups (worst 73.9 ps), and the ECO's first two rounds found two late groups and added nothing. A
+  scripted clock ECO on the routed top, which gives the register a clock branch of its own, is next, then the
+  top's sign-off, the targets check and the hand-off.
+- The top's ECO used views of the front end's third ECO round (`frontend-eco-12`); the sign-off reads those of the
+  fourth (`frontend-eco-13`), which differ by up to 30.8 ps at SS in the input checks of three `config_wdata`
+  bits and by at most 8 ps elsewhere.
 - The tile's control mutant bar at a release is missed. With the main bench alone, which is what a release
   counts, the tile catches 13 of 20 (65%) against 70%. The survivors change macro read enables and selects,
   repeat a write of unchanged data or drop a write enable's reset, which the tile's ports do not show. Three
