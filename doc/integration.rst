@@ -61,15 +61,15 @@ database it was built from. It is the reference where this table and a later bui
 Clocks
 ------
 
-=================  ==========  ========================================================================
-clock              frequency   source and use
-=================  ==========  ========================================================================
-``ref_clk``        100 MHz     input, the PLL's reference; clocks the core in test mode
-``pclk``           200 MHz     input, APB; asynchronous to ``ref_clk`` and the core clock
-``clk_core``       1.1 GHz     PLL output (``ref_clk`` times ``pll_divider``), root of the core tree
-``clk_out_west``   1.1 GHz     ``clk_core`` after the clock mux, ungated, for the radar DSP
-``clk_out_east``   1.1 GHz     ``clk_core`` after the clock mux, ungated, for the readout consumer
-=================  ==========  ========================================================================
+=================  ===============  ===================================================================
+clock              frequency        source and use
+=================  ===============  ===================================================================
+``ref_clk``        100 MHz          input, the PLL's reference; clocks the core in test mode
+``pclk``           at most 200 MHz  input, APB; asynchronous to ``ref_clk`` and the core clock
+``clk_core``       1.1 GHz          PLL output (``ref_clk`` times ``pll_divider``), root of the core tree
+``clk_out_west``   1.1 GHz          ``clk_core`` after the clock mux, ungated, for the radar DSP
+``clk_out_east``   1.1 GHz          ``clk_core`` after the clock mux, ungated, for the readout consumer
+=================  ===============  ===================================================================
 
 The DSP must run the detection link, and the consumer the readout link, on the forwarded clock of its own edge,
 since the core clock is made inside the block. The transition of ``ref_clk`` at the PLL pin must stay within

@@ -88,7 +88,7 @@ APB
 The APB slave follows AMBA APB with wait states and error response. Registers are 32 bits wide and word aligned.
 Bits that are not listed read 0 and ignore writes. A write to a read-only register changes nothing and gives no
 error. Registers below 0x100 are in the ``pclk`` domain and answer with no wait state, except that an access that
-starts before the APB reset has ended, two ``pclk`` edges after ``presetn`` rises, waits until it has. Registers from
+starts at the first or second ``pclk`` edge after ``presetn`` rises waits, and completes at the fourth edge. Registers from
 0x100 up are in the core. An access to them crosses into the core and completes some cycles later. If the core is
 in reset, an access from 0x100 up, listed or not, ends at once with ``apb_pslverr`` and read data 0. Otherwise
 unlisted addresses read 0, ignore writes and give no error.
@@ -169,8 +169,8 @@ Commit and apply
 ~~~~~~~~~~~~~~~~
 
 * Writing 1 to ``CONTROL`` bit 1 starts the sensor velocity computation from the staged ego motion. The front end
-  answers every core access on the cycle after its request, the commit included, so the write completes while the
-  computation is still running.
+  answers every core access on the cycle after its request, the commit included. At 200 MHz the write therefore
+  completes while the computation is still running.
 * The computation takes 36 ``clk_core`` cycles. ``STATUS`` bit 2 is set at the edge where the front end takes the
   commit write, and falls 36 edges later, at the same edge that sets commit pending (bit 0). A read returns the
   state from before the edge at which the front end takes it.

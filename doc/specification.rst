@@ -297,7 +297,7 @@ Each reset is asserted asynchronously and released through a synchronizer. The c
 ``clk_core`` edges, so every synchronously reset flop in the core sees reset edges after the request ends. The
 synchronized copies of each reset in the other domain take two edges of that domain.
 
-The minimum of 20 ns is four ``pclk`` cycles and two ``ref_clk`` cycles. The synchronizers stretch every reset
+The minimum of 20 ns is two ``ref_clk`` cycles, and four ``pclk`` cycles at 200 MHz. The synchronizers stretch every reset
 internally, so the length at the pin only has to clear the asynchronous stages reliably and, at power-on, hold
 both resets together long enough for the PLL control reset to be seen. 20 ns covers both with margin, and the
 testbench applies the resets at exactly this length.
