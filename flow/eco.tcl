@@ -81,6 +81,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 set clean [expr {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0}]
+
+# Where ECO_CLOCK_WINDOW is set, a round is clean only with every port register within that many ps of its
+# clock's mean arrival (flow/eco_clock.tcl).
+if {[info exists ::env(ECO_CLOCK_WINDOW)]} {
+  source $::env(ROOT_DIR)/flow/eco_clock.tcl
+  oga_clock::find_registers
+  lassign [oga_clock::worst] port_pin port_worst
+  utl::info FLW 971 [format "Round %d starts with the worst port register %.1f ps from the mean (%s)." \
+    $round [expr {$port_worst * 1e12}] $port_pin]
+  if {$port_worst > $oga_clock::window} {
+    set clean 0
+  }
+}
 if {$round > 1 && ($clean || $round > $rounds)} {
   puts $record [format "%d %.4f %.4f %d %d -" [expr {$round - 1}] [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slews $caps]
   close $record
@@ -252,6 +265,13 @@ if {[info exists ::env(ECO_HOLD_LADDER)] && [llength $::env(ECO_HOLD_LADDER)]} {
     }
   }
   utl::info FLW 939 "Hold ladder: $ladder_count buffers."
+}
+
+# LATE PORT REGISTERS
+# In the rounds that ECO_CLOCK_ROUNDS lists, the moves of flow/eco_clock.tcl act on port registers outside
+# ECO_CLOCK_WINDOW, after the repairs, whose buffers they time.
+if {[info exists ::env(ECO_CLOCK_ROUNDS)] && $round in $::env(ECO_CLOCK_ROUNDS)} {
+  oga_clock::run
 }
 
 # A dry run for judging a change: ECO_STOP_BEFORE_ROUTE=1 ends the round after the repairs, with the timing

@@ -82,12 +82,21 @@ export ECO_HOLD_SETUP_MARGIN = 45
 # first, while the pin keeps 15 ps of setup, the ECO's setup margin.
 export ECO_HOLD_LADDER = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export ECO_HOLD_LADDER_SETUP = 15
-# A third and a fourth round, where needed, first take setup paths off their high-fanout buffers and split nets
-# over their slew limit on the extracted wires (flow/eco_structural.tcl), as the front end's do. The fourth also
-# gives a net of fewer than four loads over its limit a buffer halfway along: in top-eco-18 one such net (129 um
-# to one load, 360.6 ps) stood through the first two rounds, and only the third round's reroute cleared it.
-export ECO_STRUCTURAL = 3 4
-export ECO_STRUCTURAL_REPEATER = 4
+# The third round and later ones, where needed, first take setup paths off their high-fanout buffers and split
+# nets over their slew limit on the extracted wires (flow/eco_structural.tcl), as the front end's do. The fourth
+# and fifth also give a net of fewer than four loads over its limit a buffer halfway along: in top-eco-18 one such
+# net (net2742, 129 um to one load, 360.6 ps) stood at the start of rounds 2 and 3, the third round's reroute
+# cleared it, and a later reroute of the whole block brought it back.
+export ECO_STRUCTURAL = 3 4 5
+export ECO_STRUCTURAL_REPEATER = 4 5
+# A round is clean only with every port register within 35 ps of the mean, as the rounds' port step keeps them,
+# and the fourth and fifth rounds give a late one's clock path the leaf buffer's drive (flow/eco_clock.tcl),
+# keeping setup and hold at 10 ps or more (or where they were, if lower). In top-eco-18 three rounds left
+# u_readout_stage.stage[1] 65.5 ps late behind a BUFx2 that repair had put on its clock wire, where no port step
+# could move it.
+export ECO_CLOCK_WINDOW = 35
+export ECO_CLOCK_ROUNDS = 4 5
+export ECO_CLOCK_SLACK = 10
 
 # GDS
 # The PLL is a black box with no layout here, and the grid macros inside the partitions have none either.

@@ -27,9 +27,11 @@ top-%: $(TOP_VIEWS)
 # ECO on the routed top, in rounds as for the partitions (eco_rounds in the Makefile). The top gets a third
 # round: its second round still left a setup miss of 34 ps in top-eco-9, which one more repair took to within
 # 0.1 ps of the ECO's 15 ps margin (a probe on that round's database). A fourth gives long nets of few loads a
-# repeater (ECO_STRUCTURAL_REPEATER in the top's configuration). The rounds stop once one finds nothing.
+# repeater (ECO_STRUCTURAL_REPEATER in the top's configuration), and the fourth and fifth move the clocks of late
+# port registers (ECO_CLOCK_ROUNDS), the fifth also repairing what the fourth's reroute did. The rounds stop once
+# one finds nothing.
 .PHONY: top-eco
-top-eco: ECO_ROUNDS = 4
+top-eco: ECO_ROUNDS = 5
 top-eco:
 	$(call eco_rounds,$(TOP_ORFS),$(TOP_ROOT)/build/oga_top/results/asap7/oga_top)
 
