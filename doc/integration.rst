@@ -9,8 +9,10 @@ and the function in the Dolerite-OGA specification.
 Unless a section names an earlier run, figures come from the release run of release 1.0 (commit 0187575): the
 top's functional ECO ``top-eco-functional-17`` with ``tile-eco-6`` and the front end's functional ECO
 (``frontend-eco-functional-3``), and ``make handoff`` on those databases (``handoff-17``). The current RTL holds both
-functional ECOs' changes and the PLL's reset synchronizer (section Reset and PLL sequence), and its layout is not
-yet signed off, so these figures describe release 1.0.
+functional ECOs' changes and the PLL's reset synchronizer (section Reset and PLL sequence). Its layout
+(``tile-eco-7``, ``frontend-eco-13`` and ``top-eco-19``) is signed off at every level, and ``make handoff`` on it
+(``handoff-19``) built all 49 files; the figures of that hand-off are in section View and flat timing. Elsewhere
+the figures describe release 1.0.
 
 Deliverables
 ------------
@@ -343,8 +345,30 @@ FF      ``u_frontend/detection_valid``              255.5       256.2       18.3
 At pins within 60 ps of their limit the views read setup up to 4.7 ps better than flat timing
 (``frame_readout_start`` at SS, a partition output). At the tiles' scan outputs, which have over 600 ps to spare in
 the functional mode, they read it up to 22.6 ps better. Hold reads up to 20.8 ps better at a pin with 188 ps to
-spare, and worse everywhere else in the table. The SoC should keep about 8 ps of margin on setup at a partition pin
-when it times with the views, or time the block flat.
+spare, and worse everywhere else in the table.
+
+On the layout of the current RTL (``handoff-19``, on ``tile-eco-7``, ``frontend-eco-13`` and ``top-eco-19``), flat
+timing meets every mode at both corners, with setup at +13.5 ps at SS and hold at +5.0 ps at FF (shift and
+capture; +5.6 ps in func), and idle standard-cell power is 7.07% of the workload's (1.82 against 25.67 mW at TT).
+The worst partition pins of each corner read, in ps:
+
+======  ==========================================  ==========  ==========  ==========  ==========
+corner  pin                                         view setup  flat setup  view hold   flat hold
+======  ==========================================  ==========  ==========  ==========  ==========
+SS      ``u_frontend/detection_valid``              19.0        21.3        107.3       105.7
+SS      ``u_frontend/frame_active``                 21.4        16.4        531.5       535.2
+SS      ``u_tile1/chain_out_valid``                 51.7        39.7        178.8       189.7
+SS      ``u_frontend/detection_data[22]``           59.0        61.2        164.2       164.8
+SS      ``u_tile0/scan_out[1]``                     627.0       598.3       68.7        91.6
+SS      ``u_tile3/scan_out[1]``                     657.3       641.8       42.7        50.7
+FF      ``u_frontend/config_rdata[23]``             755.3       754.4       14.5        15.1
+FF      ``u_frontend/detection_valid``              259.5       257.3       26.4        26.1
+======  ==========================================  ==========  ==========  ==========  ==========
+
+Here the views read setup up to 12.0 ps better than flat timing at a pin within 60 ps of its limit
+(``u_tile1/chain_out_valid`` at SS, a tile output), and up to 28.7 ps better at a tile's scan output with about
+600 ps to spare. Hold reads at most 1.6 ps better, at ``detection_valid``. The SoC should keep at least 12 ps of
+margin on setup at a partition pin when it times with the views, or time the block flat.
 
 Scan
 ----

@@ -47,8 +47,10 @@ The steps are those of ``tests/signoff.sh``, started by hand in its order and wi
 78efbe0 or later. Up to the front end's second ECO round and the top's routing, the later commits changed documents
 only. The front end's third and fourth rounds and the top's ECO ran on the structural moves of
 ``flow/eco_structural.tcl`` (commits 93e878b to 185de17), which act only in the rounds that each configuration
-lists, so the committed flow makes the same rounds. Threads are those of the script: 4 for the tile and its
-sign-off, 8 for the front end and the top.
+lists, so the committed flow makes the same rounds. The top's fourth and fifth rounds ran at commit 22bab00,
+which adds the clock moves of ``flow/eco_clock.tcl`` in those rounds only, with ``make top-eco ECO_RESUME=1``
+keeping rounds 1 to 3 of ``top-eco-18``; the result is ``top-eco-19``. Threads are those of the script: 4 for the
+tile and its sign-off, 8 for the front end and the top.
 
 =================  ===================  =====================================================================
 step               run                  result
@@ -78,6 +80,22 @@ top sign-off       ``top-eco-18``       SIGNOFF FAIL on ``clocks`` alone, 28 che
                                         see below
 flat timing        ``flat-sta-18``      PASS in every mode at both corners: setup +13.5 ps at SS, hold
                                         +5.6 ps at FF
+top ECO            ``top-eco-19``       round 4 on the views of ``frontend-eco-13``: clock moves (one buffer
+                                        removed, one resized), 58 hold buffers, one slew buffer, 120 nets.
+                                        Round 5 found nothing: setup +17.8 ps, hold +5.3 ps, worst port
+                                        register 34.3 ps from the mean, in the ECO's own timing
+top sign-off       ``top-eco-19``       SIGNOFF PASS, 29 checks, setup +18.1 ps at SS, hold +5.1 ps at FF,
+                                        worst port register 34.3 ps from the mean at SS, run with
+                                        ``--record`` (8 jobs, 47 min)
+flat timing        ``flat-sta-19``      PASS in every mode at both corners: setup +13.5 ps at SS, hold
+                                        +5.6 ps at FF in func and +5.0 ps in shift and capture
+scan, PLL, power,  ``top-eco-19``       pass, with the figures above: every chain shifts (16 at the top in
+targets                                 1,876 cycles), idle power 1.82 against 25.67 mW (7.07%), targets
+                                        14 of 14 (SLVT of the top 3.7%, chip 15.1%, IR drop at most 1.77%).
+                                        The four-state reset and latency checks read the RTL alone and were
+                                        not run again
+hand-off           ``handoff-19``       ``make handoff``: all 49 files; flat timing as ``flat-sta-19``, idle
+                                        power 7.07% (integration notes, section View and flat timing)
 scan, reset, PLL                        pass: every chain shifts, no control output unknown after reset,
                                         setup and recovery at the PLL's control pins met (reset recovery
                                         +9,742.3 ps at SS); their hold and removal are sign-off's
@@ -175,6 +193,15 @@ round  setup (ps)  hold (ps)  slews   nets changed  moves
 3      +16.2       +6.9       0       -             none: the round's figures are the result
 =====  ==========  =========  ======  ============  ==============================================
 
+In ``top-eco-19`` rounds 0 to 2 were kept, and the record goes on (section Top's clock moves):
+
+=====  ==========  =========  ======  ============  ==============================================
+round  setup (ps)  hold (ps)  slews   nets changed  moves
+=====  ==========  =========  ======  ============  ==============================================
+3      +17.9       +6.5       0       120           clock moves, repair, 58 hold buffers
+4      +17.8       +5.3       0       -             none: the round's figures are the result
+=====  ==========  =========  ======  ============  ==============================================
+
 ``net2742`` runs 129 um from a BUFx16f to one load (a scan path from the front end to the readout FIFO) and
 stood at 360.6 ps at the start of rounds 2 and 3, while each round's ``repair_design`` reported the net repaired
 and changed nothing. Round 3's reroute cleared it. The top's configuration now gives a fourth round, where one is
@@ -215,19 +242,76 @@ rounds found two late groups and added nothing.
 A probe on ``top-eco-18`` with sign-off's parasitics (func constraints, SS) found that ``max_length8311``'s
 other load, ``wire8310``, drives nothing. Upsizing ``max_length8311`` to BUFx12f_ASAP7_75t_SL took the register's
 clock arrival in the probe's own measure from 710.7 ps to 669.7 ps, 41.0 ps earlier, with no other sink on that
-branch. The probe moved nothing in the database. That one cell is the next step: a scripted ECO stage on the
-routed top, then the top's sign-off again. Sign-off wrote the top's figures into ``runs/signoff.csv`` (run with
-``--record``), although the run failed on ``clocks``.
+branch. The probe moved nothing in the database. Sign-off wrote the top's figures into ``runs/signoff.csv`` (run
+with ``--record``), although the run failed on ``clocks``; the run of ``top-eco-19`` below wrote them again.
 
-The routed top of ``top-eco-18``:
+Top's clock moves
+-----------------
+
+The moves of ``flow/eco_clock.tcl`` act on a port register outside ``ECO_CLOCK_WINDOW`` (35 ps, the window of the
+rounds' port step) in the measure of that step, which is sign-off's clock arrival against the mean at the corner
+of latest mean: on ``top-eco-18`` it read 65.5 ps for ``u_readout_stage.stage[1]``, as sign-off did. A buffer
+that loads a net of the late register's clock path and drives nothing is removed, and each buffer on the path
+weaker than the tree's leaf buffer is tried at the leaf buffer's drive with its own threshold voltage. The change
+that moves the register earliest is kept if setup and hold stay at 10 ps or more (or where they were) and no
+other port register leaves the window.
+
+They were first tried as a stage of their own after the rounds, on the filled database of round 3:
+
+=========================================================  ===================================================
+trial                                                      outcome
+=========================================================  ===================================================
+other nets' wires kept, every guide kept                   the router laid tracks for every net over the kept
+                                                           wires: 303,144 violations at 70% of its first
+                                                           iteration; stopped
+other nets' wires kept, their guides cleared, the wires'   207 and 145 violations after the first two
+parasitics from the ECO's last extraction                  iterations, then DRT-1231 (a scan pin without an
+                                                           access point) in the third
+a reroute of the whole block                               routed clean in 29 min; worst port register
+                                                           34.0 ps, setup +19.3 ps, hold +5.4 ps, and
+                                                           ``net2742`` back at 360.6 ps of slew, with no
+                                                           round after it to repair it
+=========================================================  ===================================================
+
+The moves therefore run inside the ECO's rounds (``ECO_CLOCK_ROUNDS = 4 5`` in the top's configuration, with a
+fifth round and the repeater of ``ECO_STRUCTURAL_REPEATER`` in rounds 4 and 5), and a round is clean only with
+every port register inside the window. Round 4 of ``top-eco-19`` started on the wires of round 3 and the views of
+``frontend-eco-13`` at +17.9 ps setup and +6.5 ps hold (round 3 had read +16.2 and +6.9 ps on the views of
+``frontend-eco-12``), with the register 65.5 ps late. Its log::
+
+    [INFO FLW-0972] wire8310 (BUFx3_ASAP7_75t_SL) on the clock path of u_readout_stage.stage[1]$_DFF_PN0_/CLK drives nothing; removed.
+    [INFO FLW-0974] Trial max_length8311 BUFx2_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_SL: u_readout_stage.stage[1]$_DFF_PN0_/CLK at 25.7 ps, setup 17.9 ps, hold 6.5 ps, 0 others outside.
+    [INFO FLW-0977] Clock moves: 1 buffers removed, 1 resized; worst port register 32.7 ps (detection_seen$_DFF_P_/CLK), setup 17.9 ps, hold 6.5 ps.
+
+The round's repair added 58 hold buffers and one slew buffer, and its reroute took 29 min. Round 5 read its wires
+at +17.8 ps setup and +5.3 ps hold, with no slew or capacitance miss and the worst port register
+(``detection_seen``) 34.3 ps from the mean, so it took round 4's database as the result.
+
+The top's sign-off of ``top-eco-19`` (``signoff run signoff/oga_top.toml -j 8 --record``, with the pending row of
+the port skew miss removed before it began) passed every check::
+
+    PASS  slack        63 of 63 items passed, 332 s
+    PASS  clocks       24 of 24 items passed, 391 s
+    PASS  drc          3 of 3 items passed, 2852 s
+    SIGNOFF PASS oga_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its port skew items for ``clk_core``:
+
+===========  ==========  =========================================  ==========
+mode/corner  skew (ps)   register                                   window
+===========  ==========  =========================================  ==========
+func/SS      34.3        ``detection_seen``                         45.45
+func/TT      34.1        ``detection_seen``                         45.45
+func/FF      33.8        ``u_readout_stage.stage[1]``               45.45
+===========  ==========  =========================================  ==========
+
+Setup is +18.1 ps at SS (``detection_valid`` into the front end) and hold +5.1 ps at FF (the same pin, in shift
+and capture; +12.5 ps in func). Mutants: 29 of 30 in all logic and 16 of 20 in control, as in release 1.0.
+Sign-off wrote the top's figures into ``runs/signoff.csv``.
+
+The routed top of ``top-eco-19``:
 
 .. image:: images/oga_top_route_after_release.png
 
 It was written by ``make top-image IMAGE_STAGE=6_final`` with ``TOP_RESULTS`` set to the ECO's results, at 2,000
 pixels wide, and reduced to 1,000 pixels and 64 colours with ImageMagick (``convert -resize 1000x -colors 64``).
-
-Not yet run
------------
-
-The clock ECO on the top, the top's sign-off after it and the hand-off views. Until they have run, the current
-RTL is not signed off at the top.

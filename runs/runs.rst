@@ -89,6 +89,9 @@ frontend-eco-13            sign-off    +13.3     0          +6.0        0       
 top-eco-18                 ECO route   +16.2     -          +6.9        -           -           ECO's own timing, three rounds
 top-eco-18                 sign-off    +16.4     0          +6.3        0           0           FAIL, port skew of one register
 flat-sta-18                flat STA    +13.5     0          +5.6        -           -           PASS, every mode, both corners
+top-eco-19                 ECO route   +17.8     -          +5.3        -           -           ECO's own timing, clock moves in round 4
+top-eco-19                 sign-off    +18.1     0          +5.1        0           0           PASS, port skew 34.3 ps
+flat-sta-19                flat STA    +13.5     0          +5.0        -           -           PASS, every mode, both corners
 =========================  ==========  ========  =========  ==========  ==========  ==========  ===============================
 
 The records are Trial synthesis of every level, Tile placement, Front-end placement, Top placement, Partition clock

@@ -55,19 +55,19 @@ oga_top,bench_idle_end_ns,16111.2
 oga_top,bench_idle_start_ns,11588.5
 oga_top,bench_workload_end_ns,11572.7
 oga_top,bench_workload_start_ns,7050
-oga_top,cell_area_um2,2319.5
+oga_top,cell_area_um2,2323.91
 oga_top,core_area_um2,86444.2
 oga_top,die_area_um2,87797.3
 oga_top,excepted_endpoints,1462
 oga_top,exceptions,19
-oga_top,hold_slack_ns,0.006318
+oga_top,hold_slack_ns,0.005136
 oga_top,max_delays_ns,15.909
 oga_top,period_ns,10
-oga_top,power_mw,91.2083
-oga_top,setup_slack_ns,0.016373
+oga_top,power_mw,91.2091
+oga_top,setup_slack_ns,0.018056
 oga_top,synth_cells,7224
 oga_top,timed_endpoints,23239
-oga_top,wire_length_um,164028
+oga_top,wire_length_um,164084
 oga_top_eco,bench_cycles_per_detection,1.975
 oga_top_eco,bench_idle_end_ns,16111.2
 oga_top_eco,bench_idle_start_ns,11588.5

@@ -32,21 +32,23 @@ two changes and pass with them. The sign-off bench passes at every level, and `.
 
 Every level is laid out again from this RTL, since the front end and the top change and no database of release
 1.0 was kept (record Layout of the RTL after release 1.0). The figures below come from those runs, made by the
-steps of `tests/signoff.sh` started by hand in one build folder, with the flow of commit 185de17:
+steps of `tests/signoff.sh` started by hand in one build folder, with the flow of commit 185de17 and, for the top's
+fourth and fifth ECO rounds and every step after them, that of commit 22bab00:
 
 | level or check | run | result |
 |---|---|---|
 | `oga_tile` | `tile-eco-7` | SIGNOFF PASS, 29 checks, setup +18.3 ps, hold +5.6 ps, the figures of release 1.0 |
 | `oga_frontend` | `frontend-eco-13` | SIGNOFF PASS, 27 checks, setup +13.3 ps at SS, hold +6.0 ps at FF, its figures recorded. Four ECO rounds: the last two take setup paths off high-fanout buffers and split nets near the slew limit on the extracted wires (`flow/eco_structural.tcl`) |
-| `oga_top` | `top-eco-18` | SIGNOFF FAIL on `clocks` alone, 28 checks passed, setup +16.4 ps at SS, hold +6.3 ps at FF. One port register, `u_readout_stage.stage[1]`, lies 65.5 ps from the mean clock arrival at SS against the window of 45.45 ps (Open items). Its ECO ran three rounds on the views of the front end's third round |
-| flat timing | `flat-sta-18` | PASS in every mode at both corners, setup +13.5 ps at SS, hold +5.6 ps at FF |
-| scan shift, four-state reset, PLL views, latency | - | pass; latency 12 edges |
+| `oga_top` | `top-eco-19` | SIGNOFF PASS, 29 checks, setup +18.1 ps at SS, hold +5.1 ps at FF, port registers within 34.3 ps of the mean clock arrival (window 45.45 ps), its figures recorded. Five ECO rounds: rounds 1 to 3 of `top-eco-18`, which failed sign-off on one port register 65.5 ps late, and a fourth whose clock moves (`flow/eco_clock.tcl`) gave that register's clock path a BUFx12f in place of a BUFx2; the fifth found nothing |
+| flat timing | `flat-sta-19` | PASS in every mode at both corners, setup +13.5 ps at SS, hold +5.0 ps at FF |
+| scan shift, four-state reset, PLL views, latency | - | pass; latency 12 edges (four-state reset and latency on the RTL, run before the top's last rounds) |
 | idle power | - | 1.82 mW idle against 25.67 mW in the workload window, 7.07% (limit 15%) |
 | targets | - | PASS, 14 of 14: SLVT 15.1% of the chip, utilization 54.3% (tile) and 61.2% (front end) at placement, widest channel 10.01 um, static IR drop at most 1.77% with the levels added, PLL reference slew 12.8 ps |
-| hand-off views | - | not run on this RTL |
+| hand-off views | `handoff-19` | all 49 files; flat timing as `flat-sta-19`, idle power 7.07% |
 
-So the current RTL is not signed off: the top misses sign-off's port skew window at one register, and the
-hand-off views have not been written from this layout. The sections below give release 1.0's figures.
+So the current RTL is signed off at every level, with no pending row of its own, and its hand-off views are
+written. It is not a release: `signoff run --release` has not run on it, and no `make signoff` from a clean
+checkout has made it. The sections below give release 1.0's figures.
 
 ## Release 1.0
 
@@ -132,21 +134,19 @@ reset (tests/xprop), and its self-test sees a copy without the queue reset fail.
 
 ## Open items
 
-The pending list (`signoff/pending`) holds the tile's mutant bar at a release and the top's port skew miss in the
-layout of the current RTL (`top-eco-18`). The rest are open work.
+The pending list (`signoff/pending`) holds the tile's mutant bar at a release. The rest are open work.
 
-- The current RTL's top is not signed off. In `top-eco-18` the readout port's reset stage register
-  `u_readout_stage.stage[1]`, which gates `readout_last` since the RTL took the functional ECO in, lies 65.5 ps
-  after the mean clock arrival of the port registers at SS (52.3 ps at TT), against sign-off's window of 45.45 ps.
-  It sits at the east edge, 187 um from the register tree's root buffer that clocks it through a BUFx2 and a long
-  wire. The port steps of the tree stage and of the ECO (`flow/cts_port_registers.tcl`) move a late register one
-  level up its tree, and this one already hangs on the root buffer: the tree stage ended its four passes with
-  three late groups (worst 73.9 ps), and the ECO's first two rounds found two late groups and added nothing. A
-  scripted clock ECO on the routed top, which gives the register a clock branch of its own, is next, then the
-  top's sign-off, the targets check and the hand-off.
-- The top's ECO used views of the front end's third ECO round (`frontend-eco-12`); the sign-off reads those of the
-  fourth (`frontend-eco-13`), which differ by up to 30.8 ps at SS in the input checks of three `config_wdata`
-  bits and by at most 8 ps elsewhere.
+- The current RTL's layout was made by steps started by hand, with the top's ECO resumed at its fourth round
+  (`ECO_RESUME`), and not by one `make signoff` from a clean checkout; `signoff run --release` has not run on it.
+  The top's first three ECO rounds used views of the front end's third ECO round (`frontend-eco-12`); its fourth
+  and fifth and its sign-off read those of the fourth (`frontend-eco-13`), which differ by up to 30.8 ps at SS in
+  the input checks of three `config_wdata` bits and by at most 8 ps elsewhere.
+- The port step of the tree stage and of the ECO (`flow/cts_port_registers.tcl`) counts only the buffers that it
+  adds in its log ("Added 0 buffers"), not those that it hangs one level higher. In `top-eco-18` it hung
+  `u_readout_stage.stage[1]`'s buffer above `wire8310` in round 2, and left `wire8310` driving nothing.
+- In the routed top four tree buffers drive nothing (`clkbuf_2_0__f_net725_regs`, `delaybuf_7_clk_core`,
+  `leaf_split_buffer_2`, `leaf_split_buffer_36`), besides the tree builder's 78 dummy loads; they load the tree
+  and draw a little clock power. The clock moves remove such a buffer only on a late port register's clock path.
 - The tile's control mutant bar at a release is missed. With the main bench alone, which is what a release
   counts, the tile catches 13 of 20 (65%) against 70%. The survivors change macro read enables and selects,
   repeat a write of unchanged data or drop a write enable's reset, which the tile's ports do not show. Three
@@ -164,12 +164,14 @@ layout of the current RTL (`top-eco-18`). The rest are open work.
   before it at SS, so `detection_valid` has a narrow window at the front end's pin. The ECO's hold ladder closes
   it with two buffers, leaving 8.5 ps of setup. Balancing the partition's clock pin at both corners needs a change
   to the top's tree and a new top layout.
-- The ECO's port-register step on extracted wires (`ECO_PORT_WINDOW`) has not yet moved a register in any run.
 - Each ECO round routes its whole level again, about two hours a round in the front end, so the partition ECOs
-  take most of a `make signoff`. The release run took 13 hours from start to end.
-- At the worst partition pins of the hand-off, the views read setup up to 4.7 ps better than flat timing at a
-  pin within 50 ps of its limit (`frame_readout_start` at SS), and up to 22.6 ps better at the tiles' scan
-  outputs, which have over 600 ps to spare (integration notes, section View and flat timing).
+  take most of a `make signoff`. The release run took 13 hours from start to end. Keeping the unchanged wires
+  failed in the router again on `top-eco-18` (record Layout of the RTL after release 1.0), so a change of one
+  cell costs a reroute of the block.
+- At the worst partition pins of the hand-off of the current RTL (`handoff-19`), the views read setup up to
+  12.0 ps better than flat timing at a pin within 60 ps of its limit (`u_tile1/chain_out_valid` at SS), and up to
+  28.7 ps better at a tile's scan output with about 600 ps to spare; in release 1.0 it was 4.7 ps
+  (integration notes, section View and flat timing).
 - `scan_out[4]` and `scan_out[5]` sit at the west end of `u_tile2`'s region of the south edge, about 116 um
   west of the tile's scan outputs, since the floorplan gives each tile's four scan pins one region. Shift
   timing passes with it (integration notes, section Open items).
