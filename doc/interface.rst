@@ -87,11 +87,11 @@ APB
 
 The APB slave follows AMBA APB with wait states and error response. Registers are 32 bits wide and word aligned.
 Bits that are not listed read 0 and ignore writes. A write to a read-only register changes nothing and gives no
-error. Registers below 0x100 are in the ``pclk`` domain and answer with no wait state, except that an access that
-starts at the first or second ``pclk`` edge after ``presetn`` rises waits, and completes at the fourth edge. Registers from
-0x100 up are in the core. An access to them crosses into the core and completes some cycles later. If the core is
-in reset, an access from 0x100 up, listed or not, ends at once with ``apb_pslverr`` and read data 0. Otherwise
-unlisted addresses read 0, ignore writes and give no error.
+error. Registers below 0x100 are in the ``pclk`` domain and answer with no wait state, except that, with
+``test_mode`` low, an access that starts at the first or second ``pclk`` edge after ``presetn`` rises waits, and
+completes at the fourth edge. Registers from 0x100 up are in the core. An access to them crosses into the core and
+completes some cycles later. If the core is in reset, an access from 0x100 up, listed or not, ends at once with
+``apb_pslverr`` and read data 0. Otherwise unlisted addresses read 0, ignore writes and give no error.
 
 APB registers
 ~~~~~~~~~~~~~
@@ -108,10 +108,10 @@ address  name                access  fields                                     
 0x018    ``CORE_STATUS``     R       [0] core in reset, as seen in the pclk domain                -
 =======  ==================  ======  ===========================================================  ==============
 
-* ``PLL_CONTROL`` is reset only when ``presetn`` and ``rst_n`` are both asserted, as at power-on. Its enable and
-  divider are written only if ``pll_reset`` is 1 before the write. A write while it is 0 updates bit 0 only. If the
-  written enable or divider differs from its current value, the access ends with ``apb_pslverr``. Bit 0 is still
-  written.
+* ``PLL_CONTROL`` is reset only when ``presetn`` and ``rst_n`` are both asserted, as at power-on, and in test mode by
+  ``presetn`` alone. Its enable and divider are written only if ``pll_reset`` is 1 before the write. A write while it
+  is 0 updates bit 0 only. If the written enable or divider differs from its current value, the access ends with
+  ``apb_pslverr``. Bit 0 is still written.
 * The PLL's reset pin follows bit 0 through a synchronizer on ``ref_clk``. It is asserted as soon as bit 0 is
   written 1, or ``test_mode`` rises, and released just after the third ``ref_clk`` edge that follows the write of 0
   (or the fall of ``test_mode``), or the fourth where that edge comes too close. The PLL therefore leaves reset at

@@ -318,7 +318,7 @@ Test mode
 With ``test_mode`` high, the following changes apply.
 
 * The core and APB resets come straight from ``rst_n`` and ``presetn`` through a multiplexer after each
-  synchronizer.
+  synchronizer, and the ``PLL_CONTROL`` reset from ``presetn``.
 * The software reset and the lock are masked.
 * ``pll_reset`` is held asserted.
 * ``ref_clk`` clocks the core.
