@@ -28,7 +28,7 @@ The RTL at this commit differs from release 1.0 (commit 0187575, tag `v1.0`) as 
 
 The testbench's capture-mode reset test and the PLL model's checks at its pins fail on the RTL without the last
 two changes and pass with them. The sign-off bench passes at every level, and `.ci/run` on a clean clone of commit
-15c2c6c passed, 17 checks and no failure.
+04e30bc passed, 17 checks and no failure.
 
 Every level is laid out again from this RTL, since the front end and the top change and no database of release
 1.0 was kept (record Layout of the RTL after release 1.0). The figures below come from those runs, made by the
