@@ -490,5 +490,7 @@ every readout beat against a reference model. Its runs cover:
 * commits against frame boundaries
 * PLL reprogramming and lock loss
 * each reset alone and together at its minimum length
+* ``rst_n`` at its minimum length in test mode, just after a word is taken and at each register of a row read in
+  mid-readout
 
 A latency test of our own probes the tile macros and checks the latency table.

@@ -1768,8 +1768,10 @@ package oga_tb_env_pkg;
     endtask
 
     // A minimum rst_n in capture mode gives the core two edges, which clear a word that has just entered the gate
+    // and a row read in mid-readout
     task test_capture_reset();
       longint taken;
+      int waited;
       power_on_capture();
       capture_setup(1'b1);
       send_queue.push_back(empty_frame_end());
@@ -1801,6 +1803,45 @@ package oga_tb_env_pkg;
         run_frame_and_wait();
         check_counters();
       end
+
+      // rst_n in mid-readout. With test_mode high every clock gate is open, so a row read that a core reset leaves
+      // in a tile goes on through the chains into the readout FIFO, and leaves at the port as a beat with no frame
+      // expected. Tile 0 reads the rows of beats 0 to 7, then those of beats 32 to 39. While readout_ready stays high,
+      // the first of these later reads is in the sequencer's read register 8 core edges after beat 16 is taken,
+      // and then passes the tile's four read registers, one an edge, before its beats enter the chain. The cut
+      // steps one edge at a time from 8 to 12 edges after beat 16, so that each of those five registers is cut
+      // while it holds that read.
+      ready_percent = 100;
+      readout_hold = 1'b0;
+      for (int edges = 8; edges <= 12; edges++) begin
+        note($sformatf("rst_n low for %0.1f ns in mid-readout, %0d core edges after beat 16 was taken",
+                       RESET_LENGTH_NS, edges));
+        capture_setup(1'b0);
+        send_queue.push_back(empty_frame_end());
+        wait_sent();
+        taken = beats_taken + 17;
+        waited = 0;
+        while (beats_taken < taken && waited < 4000) begin
+          @(posedge bus.ref_clk);
+          waited++;
+        end
+        if (beats_taken < taken) begin
+          report_error($sformatf("readout did not reach beat 16, %0d beats taken", beats_taken));
+        end
+        repeat (edges) begin
+          @(posedge bus.ref_clk);
+        end
+        #1;
+        pulse_rst_n();
+        after_core_reset();
+        check_counters();
+      end
+
+      // A whole frame after the last cut
+      capture_setup(1'b0);
+      queue_capture_frame();
+      run_frame_and_wait();
+      check_counters();
     endtask
 
     task finish_bench();

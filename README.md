@@ -27,8 +27,23 @@ The RTL at this commit differs from release 1.0 (commit 0187575, tag `v1.0`) as 
   `rst_n` in test mode broke (simulation only).
 
 The testbench's capture-mode reset test and the PLL model's checks at its pins fail on the RTL without the last
-two changes and pass with them. The sign-off bench passes at every level, and `.ci/run` on a clean clone of commit
-04e30bc passed, 17 checks and no failure.
+two changes and pass with them.
+
+The capture-mode reset test also cuts a readout with a 20 ns `rst_n`, at five edges one apart, at which one row
+read of tile 0 is in the sequencer's read register and in each of the tile's four read registers in turn. With
+`test_mode` high every clock gate is open, so a read that the reset left in a tile would reach the readout FIFO and
+leave at the port as a beat with no frame. In functional mode, as read from the RTL, no output shows such a read:
+the tile's clock gate closes one edge after the reset, so the read waits in the tile until a command clocks it
+again (at the latest the sweep that comes before every readout), and since the reset no readout has opened the
+readout FIFO's clock. Bench runs outside sign-off (Verilator,
+`+test=capture_reset` and `+test=pll`): with the reset of `read_t1` removed from `oga_tile`, in all four tiles or
+in `u_tile0` alone, both runs end BENCH FAIL, on beats with no frame after two or three of the cuts and on
+`readout_last` in the whole frame after them; on the RTL both pass. The sign-off bench passes at every level with
+the new test, 12 of 12 runs; with the three levels run side by side the runs took 46 to 51 s in all, where
+sign-off advises under 40 s.
+
+The layout runs in the table below ran the bench as it was before this test: the new test has run on the RTL, not
+on their netlists, whose build folder was not kept.
 
 Every level is laid out again from this RTL, since the front end and the top change and no database of release
 1.0 was kept (record Layout of the RTL after release 1.0). The figures below come from those runs, made by the
@@ -141,6 +156,9 @@ The pending list (`signoff/pending`) holds the tile's mutant bar at a release. T
   The top's first three ECO rounds used views of the front end's third ECO round (`frontend-eco-12`); its fourth
   and fifth and its sign-off read those of the fourth (`frontend-eco-13`), which differ by up to 30.8 ps at SS in
   the input checks of three `config_wdata` bits and by at most 8 ps elsewhere.
+- The layout runs ran the bench before it gained the cut in mid-readout, so that test has not run at gate level
+  on the current layout's netlists (sign-off's `gatesim`). Their build folder was not kept, and a new layout of
+  every level takes about 13 hours.
 - The port step of the tree stage and of the ECO (`flow/cts_port_registers.tcl`) counts only the buffers that it
   adds in its log ("Added 0 buffers"), not those that it hangs one level higher. In `top-eco-18` it hung
   `u_readout_stage.stage[1]`'s buffer above `wire8310` in round 2, and left `wire8310` driving nothing.
