@@ -40,7 +40,7 @@ readout FIFO's clock. Bench runs outside sign-off (Verilator,
 in `u_tile0` alone, both runs end BENCH FAIL, on beats with no frame after two or three of the cuts and on
 `readout_last` in the whole frame after them; on the RTL both pass. The sign-off bench passes at every level with
 the new test, 12 of 12 runs; with the three levels run side by side the runs took 46 to 51 s in all, where
-sign-off advises under 40 s.
+sign-off advises under 40 s. `.ci/run` on a clean clone of commit b4fccb8 passed, 17 checks and no failure (31 min).
 
 The layout runs in the table below ran the bench as it was before this test: the new test has run on the RTL, not
 on their netlists, whose build folder was not kept.
